@@ -43,6 +43,16 @@ module rs_decoder (
   localparam int PATTERN_DELAY   = 54 + SYNDROME_CYCLES + KES_CYCLES + CHIEN_DELAY;
   localparam int BUFFER_DEPTH    = PATTERN_DELAY - 1;
 
+  // unit reset register
+  // The units take rst_n through a register, so their reset tree has a whole period
+  // rather than the half that the port's budget leaves. The input and output
+  // registers keep the port's reset, so the ports behave as without it.
+  logic units_rst_n;
+
+  always_ff @(posedge clk) begin
+    units_rst_n <= rst_n;
+  end
+
   // input registers
   logic        in_valid;
   logic        in_first;
@@ -78,7 +88,7 @@ module rs_decoder (
 
   syndrome u_syndrome (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (units_rst_n),
     .beat_valid     (in_valid),
     .beat_first     (in_first),
     .beat_last      (in_last),
@@ -94,7 +104,7 @@ module rs_decoder (
 
   kes u_kes (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (units_rst_n),
     .start     (syndrome_valid),
     .syndromes (syndromes),
     .done      (solved),
@@ -111,7 +121,7 @@ module rs_decoder (
 
   chien_forney u_chien_forney (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (units_rst_n),
     .start         (solved),
     .locator       (locator),
     .evaluator     (evaluator),
@@ -135,7 +145,7 @@ module rs_decoder (
 
   decoder_bist u_bist (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (units_rst_n),
     .start         (start_request),
     .done          (bist_done),
     .fail          (bist_fail),
@@ -160,7 +170,7 @@ module rs_decoder (
     .DEPTH (BUFFER_DEPTH)
   ) u_delay_buffer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (units_rst_n),
     .in_valid           (in_valid),
     .in_first           (in_first),
     .in_last            (in_last),
