@@ -72,5 +72,17 @@ export TNS_END_PERCENT = 100
 # Port budgets follow the built tree, so the SDC is read again after it, ahead of
 # timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the
+# final report, so they take the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
