@@ -32,3 +32,4 @@ export MACRO_PLACE_HALO = 0 0
 # Chains never mix clocks: three on clk and one on axi_clk at this level, and
 # chains 4 to 7 through rs_decoder.
 export SCAN_CHAINS = clk:0 clk:1 clk:2 axi_clk:3
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/trig_slice/pdn_join.tcl

@@ -20,9 +20,23 @@ set core [[ord::get_db_block] getCoreArea]
 set core_height [expr {double([$core dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set m6_offset [expr {fmod($core_height - $::env(EAST_BAND_UM) / 2 - 0.336, 5.4)}]
 
-# The M8 pairs (4.8 um from VDD_AON to VSS) end 0.2 um below the band, because an M8
-# strap in the band would have no room for its M7 vias next to the partition.
-set m8_offset [expr {fmod($core_height - $::env(EAST_BAND_UM) - 4.8 - 0.2, 10.8)}]
+# The M8 pairs line up with the partition's M8 pins, VSS with VSS, so that a POST_PDN
+# step can draw each always-on VSS strap on into the partition's VSS pin beside it.
+# Their last pair then ends more than 1 um below the band. pdngen's offset places a
+# strap's centre line.
+set decoder [[ord::get_db_block] findInst u_dec]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set vss_pins {}
+foreach mpin [[[$decoder getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M8"} {
+      lappend vss_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+set lowest_vss_centre [expr {double([lindex [lsort -integer $vss_pins] 0] + [lindex [$decoder getLocation] 1]) / $units}]
+set core_low [expr {double([$core yMin]) / $units}]
+set m8_offset [expr {fmod($lowest_vss_centre - 3.2 - $core_low + 2 * 10.8, 10.8)}]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
