@@ -18,8 +18,9 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 PLACED ?= 3_3_place_gp
 PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
-.PHONY: place early floorplan-check floorplan-check-bad timing views
+.PHONY: bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
+.PHONY: rs_decoder-final trig_slice-final
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -47,6 +48,10 @@ rs_decoder-place:
 trig_slice-place: $(FLOW_BUILD)/rs_decoder/views/rs_decoder.lef
 	$(call orfs,trig_slice) place
 
+# clock tree, routing, fill, final report and GDS
+rs_decoder-final trig_slice-final: %-final:
+	$(call orfs,$*) finish
+
 # slack of each mode at the slow corner, on the placed database
 rs_decoder-timing trig_slice-timing: %-timing:
 	$(call orfs,$*) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/$*/slow_libs.txt
@@ -63,14 +68,16 @@ rs_decoder-timing trig_slice-timing: %-timing:
 $(FLOW_BUILD)/rs_decoder/views/rs_decoder.lef:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk rs_decoder-views
 
-# abstract and timing views of the placed partition, for the top to start from
+# abstract and timing views of the partition, from the routed database once it exists
+VIEW_ODB = $(if $(wildcard $(call results,rs_decoder)/6_final.odb),6_final.odb,3_place.odb)
 rs_decoder-views:
 	$(call orfs,rs_decoder) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/slow_libs.txt
 	$(call orfs,rs_decoder) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/fast_libs.txt
 	$(call orfs,rs_decoder) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/typical_libs.txt
 	mkdir -p $(FLOW_BUILD)/rs_decoder/views
 	FLOW_SCRIPTS=$(FLOW_ROOT)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  ODB=$(call results,rs_decoder)/3_place.odb \
+	  ODB=$(call results,rs_decoder)/$(VIEW_ODB) \
+	  $(if $(filter 6_final.odb,$(VIEW_ODB)),SPEF=$(call results,rs_decoder)/6_final.spef) \
 	  SDC=$(FLOW_ROOT)/flow/rs_decoder.sdc \
 	  VIEWS=$(FLOW_BUILD)/rs_decoder/views \
 	  SLOW_LIBS_FILE=$(FLOW_BUILD)/rs_decoder/slow_libs.txt \
@@ -104,6 +111,11 @@ floorplan-check-bad: rs_decoder-global-place
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/check_floorplan.tcl; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+
+# bump assignment and sign-off feed points from the routed top
+bumps:
+	ODB=$(call results,trig_slice)/6_final.odb TOML=$(FLOW_ROOT)/signoff/trig_slice.bumps.toml \
+	  TABLE=$(FLOW_ROOT)/doc/bumps.csv openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/bumps.tcl
 
 rs_decoder-clean trig_slice-clean: %-clean:
 	rm -rf $(FLOW_BUILD)/$*/results $(FLOW_BUILD)/$*/logs $(FLOW_BUILD)/$*/objects $(FLOW_BUILD)/$*/reports

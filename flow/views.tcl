@@ -21,7 +21,11 @@ set ::env(SIGNOFF_MODE) func
 set ::env(TIMING_VIEWS) 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rs_decoder_$corner -cell_name rs_decoder \
   $::env(VIEWS)/rs_decoder_$corner.lib
