@@ -18,7 +18,7 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 PLACED ?= 3_3_place_gp
 PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
-.PHONY: bumps place early floorplan-check floorplan-check-bad timing views
+.PHONY: layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
 .PHONY: rs_decoder-final trig_slice-final
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
@@ -51,6 +51,13 @@ trig_slice-place: $(FLOW_BUILD)/rs_decoder/views/rs_decoder.lef
 # clock tree, routing, fill, final report and GDS
 rs_decoder-final trig_slice-final: %-final:
 	$(call orfs,$*) finish
+
+# both levels to GDS: the partition, its views from the routed database, then the top
+layout:
+	$(MAKE) -C $(FLOW_ROOT) rs_decoder-final
+	$(MAKE) -C $(FLOW_ROOT) rs_decoder-views
+	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
+	$(MAKE) -C $(FLOW_ROOT) bumps
 
 # slack of each mode at the slow corner, on the placed database
 rs_decoder-timing trig_slice-timing: %-timing:

@@ -60,6 +60,27 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# axi_clk against clk
+# The tree builder balances each clock alone. The crossings between the two clocks are
+# timed as single-cycle paths, so buffers at the root of the earlier tree bring its
+# mean arrival at the registers within 10 ps of the other's at the slow corner.
+if {[$block findBTerm axi_clk] ne "NULL"} {
+  for {set added 0} {$added < 24} {incr added} {
+    set clk_mean [mean_clock_arrival clk slow]
+    set axi_mean [mean_clock_arrival axi_clk slow]
+    puts [format "post_cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
+    if {abs($clk_mean - $axi_mean) <= 10} {
+      break
+    }
+    set early [expr {$clk_mean < $axi_mean ? "clk" : "axi_clk"}]
+    set root [[$block findBTerm $early] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] \
+      -buffer_name ${early}_balance_$added -net_name ${early}_balanced_$added
+    estimate_parasitics -placement
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
