@@ -73,6 +73,9 @@ if {[$block findBTerm axi_clk] ne "NULL"} {
     if {abs($clk_mean - $axi_mean) <= 10} {
       break
     }
+    if {abs($clk_mean - $axi_mean) > 150} {
+      error "post_cts: the trees of clk and axi_clk differ by more than 150 ps, which root buffers should not mend"
+    }
     set early [expr {$clk_mean < $axi_mean ? "clk" : "axi_clk"}]
     set root [[$block findBTerm $early] getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] \
