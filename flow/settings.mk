@@ -83,6 +83,9 @@ export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
 # final report
-# The platform gives M8 and M9 no resistance, which stops the drop analysis of the
-# final report, so they take the extraction rules' values.
+# The platform gives M8 and M9 no resistance, so they take the extraction rules'
+# values. The stock drop analysis names a net VDD, which neither level has, so it is
+# left to sign-off, which feeds each rail at its pins or bumps.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
