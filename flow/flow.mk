@@ -20,7 +20,7 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
 .PHONY: layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
-.PHONY: rs_decoder-final trig_slice-final
+.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -51,6 +51,24 @@ trig_slice-place: $(FLOW_BUILD)/rs_decoder/views/rs_decoder.lef
 # clock tree, routing, fill, final report and GDS
 rs_decoder-final trig_slice-final: %-final:
 	$(call orfs,$*) finish
+
+# ECO on the routed database, written as the flow variant eco, whose final report and
+# GDS come from the stock steps
+eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
+rs_decoder-eco trig_slice-eco: %-eco:
+	$(call orfs,$*) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/$*/slow_libs.txt
+	$(call orfs,$*) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/$*/fast_libs.txt
+	$(call orfs,$*) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p' > $(FLOW_BUILD)/$*/fill_cells.txt
+	mkdir -p $(call eco_results,$*) $(FLOW_BUILD)/$*/reports/asap7/$*/eco
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIBS_FILE=$(FLOW_BUILD)/$*/slow_libs.txt FAST_LIBS_FILE=$(FLOW_BUILD)/$*/fast_libs.txt \
+	  FILL_CELLS="$$(cat $(FLOW_BUILD)/$*/fill_cells.txt)" DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  ODB=$(call results,$*)/6_final.odb SPEF=$(call results,$*)/6_final.spef \
+	  FLOW_SCRIPTS=$(FLOW_ROOT)/flow SDC=$(FLOW_ROOT)/flow/$*.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  REPORTS=$(FLOW_BUILD)/$*/reports/asap7/$*/eco \
+	  OUT_ODB=$(call eco_results,$*)/6_1_fill.odb OUT_SDC=$(call eco_results,$*)/6_1_fill.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco.tcl
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # both levels to GDS: the partition, its views from the routed database, then the top
 layout:

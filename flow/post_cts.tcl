@@ -1,59 +1,26 @@
 # SRAM clock pins onto the register tree
-# Each pin goes to the leaf net of the nearest clock buffer whose tree starts, through
-# buffers alone, at the pin's old net.
-proc tree_root {net} {
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf
+# buffer whose tree starts, through buffers alone, at the SRAM's old clock net. Its
+# clock then arrives with the registers' without loading their leaf.
+source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 set block [ord::get_db_block]
+set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
-  set pin_box [[$iterm getInst] getBBox]
-  set best ""
-  set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set leaf [[$inst findITerm Y] getNet]
-    if {$leaf eq "NULL" || ![drives_registers $leaf]} {
-      continue
-    }
-    if {[tree_root $leaf] ne $root_name} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $leaf
-    }
-  }
-  if {$best eq ""} {
-    error "post_cts: no leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] um from its buffer"
+  dict lappend sram_pins [[$iterm getInst] getName]|$root_name $iterm
+}
+set count 0
+dict for {key iterms} $sram_pins {
+  lassign [split $key |] sram_name root_name
+  own_leaf [$block findInst $sram_name] $iterms $root_name $count
+  incr count
+}
+
+# partition clock gates onto the clock port's net
+foreach entry $::early_clock_pins {
+  lassign $entry iterm net_name
+  $iterm connect [$block findNet $net_name]
+  puts "post_cts: [[$iterm getInst] getName] on $net_name"
 }
 
 # port budgets against the built tree, then the timing repair that the stage skipped

@@ -22,3 +22,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# partition clock gate off the tree
+# The partition's clock passes a clock gate at the top. The tree builder would balance
+# the top's registers against the partition's own insertion delay by delaying them all,
+# so the gate is taken off here and hung on the clock port after the tree. The
+# partition's registers are then clocked about when the top's are.
+set ::early_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm clk] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate_clock [[$iterm getInst] findITerm CLK]
+      lappend ::early_clock_pins [list $gate_clock [[$gate_clock getNet] getName]]
+      $gate_clock disconnect
+    }
+  }
+}
+puts "pre_cts: [llength $::early_clock_pins] partition clock gates taken off the tree"

@@ -17,6 +17,12 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# On the routed database the clocks are propagated, so that every arc of the views
+# carries the partition's own insertion delay.
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 set ::env(SIGNOFF_MODE) func
 set ::env(TIMING_VIEWS) 1
 read_sdc $::env(SDC)

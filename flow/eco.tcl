@@ -1,0 +1,105 @@
+# ECO on the routed database
+# Setup, hold and slew misses left after routing are repaired against the extracted
+# parasitics of both corners. Only the nets whose pins changed or moved are routed again.
+define_corners slow fast
+foreach corner {slow fast} {
+  set file [open $::env([string toupper $corner]_LIBS_FILE)]
+  foreach lib [read $file] {
+    read_liberty -corner $corner $lib
+  }
+  close $file
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_slack {label} {
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps, slew violations %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+report_slack before
+
+# pins of every net before the edits
+set block [ord::get_db_block]
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
+# repair
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+
+# SRAMs on a register leaf get a leaf buffer of their own, since their clock pins slow
+# that leaf's edges
+source $::env(FLOW_SCRIPTS)/sram_clock.tcl
+set number 0
+while {[$block findInst clkbuf_sram_$number] ne "NULL"} {
+  incr number
+}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set shared {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk} && [drives_registers $net]} {
+      lappend shared $iterm
+      set root [tree_root $net]
+    }
+  }
+  if {[llength $shared]} {
+    foreach iterm $shared {
+      $iterm disconnect
+    }
+    own_leaf $inst $shared $root $number
+    incr number
+  }
+}
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# touched nets lose their wires
+set touched 0
+dict for {name places} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(OUT_ODB)
+write_sdc $::env(OUT_SDC)
