@@ -123,61 +123,22 @@ power-up. ``scan_en`` and ``test_mode`` are held low in functional use.
 Bumps
 -----
 
-The block's supplies are reached by bumps on a 45 um grid, 7 columns by 2 rows, placed over
-its outline. Each rail draws only on the bumps over its own region. ``VDD_AON`` and ``VSS``
-alternate over the always-on region, and ``VDD_DEC`` and ``VSS`` over the decoder, so each
-column holds one supply bump and one ground bump, swapped from one column to the next. No
-bump straddles the boundary between the two regions. The ground of the two regions is joined
-in metal inside the block.
+The block's supplies are reached by 16 bumps of 16 um on a 45 um grid, eight columns by two
+rows, placed over its outline as "Specification of Alkalurops-FEC", section "Power", derives.
+Each rail draws only on the bumps over its own region. ``VDD_AON`` and ``VSS`` alternate over
+the always-on region, and ``VDD_DEC`` and ``VSS`` over the decoder, so each column holds one
+supply bump and one ground bump, swapped from one column to the next. Every pad stays 2 um
+clear of the boundary between the two regions. The ground of the two regions is joined in
+metal inside the block.
 
-The columns are counted from the west. The x position of each column and the region of the
-column nearest the partition's west edge are set when the outline is fixed after the first
-synthesis.
+The table below is generated from the routed top by ``make bumps`` (``flow/bumps.tcl``), which
+also writes the feed points under each bump for sign-off. Coordinates are the bump centres
+from the block's lower left corner, and points are the feed points on the M9 straps of the
+bump's net under its pad.
 
-.. list-table::
+.. csv-table::
+   :file: bumps.csv
    :header-rows: 1
-   :widths: 12 20 28 20 20
-
-   * - column
-     - x (um)
-     - region
-     - north row
-     - south row
-   * - 1
-     - from the floorplan
-     - always on
-     - ``VDD_AON``
-     - ``VSS``
-   * - 2
-     - from the floorplan
-     - always on
-     - ``VSS``
-     - ``VDD_AON``
-   * - 3
-     - from the floorplan
-     - always on
-     - ``VDD_AON``
-     - ``VSS``
-   * - 4
-     - from the floorplan
-     - from the floorplan
-     - ``VSS``
-     - supply of its region
-   * - 5
-     - from the floorplan
-     - ``rs_decoder``
-     - ``VDD_DEC``
-     - ``VSS``
-   * - 6
-     - from the floorplan
-     - ``rs_decoder``
-     - ``VSS``
-     - ``VDD_DEC``
-   * - 7
-     - from the floorplan
-     - ``rs_decoder``
-     - ``VDD_DEC``
-     - ``VSS``
 
 The block's IR-drop limit counts from its bumps. The drop in the package and in the chip's
 own distribution up to the bumps is outside it.

@@ -427,9 +427,19 @@ no power switch. ``rs_decoder`` has its own ``VDD_DEC`` and ``VSS`` grid with pi
 top has M8 and M9 straps over the always-on area and M9 over the partition. The ground of the
 two grids is joined in metal.
 
-Bumps sit on a 45 um grid, 7 columns by 2 rows, and each rail draws only on the bumps over its
-own region. ``VDD_AON`` and ``VSS`` alternate over the always-on region, ``VDD_DEC`` and
-``VSS`` over the decoder, and no bump straddles the boundary.
+The top's M8 straps stand in line with the partition's M8 pins, and each always-on ``VSS``
+strap runs 1 um on into the partition's ``VSS`` pin beside it, which joins the two grounds in
+metal on six straps. The partition's M8 pins reach the top's M9 straps over the partition,
+which carry ``VDD_DEC`` and ``VSS`` and are the top's ``VDD_DEC`` pin.
+
+Bumps of 16 um sit on a 45 um grid in two rows, centred on the die's height at 14.1 and
+59.1 um. The 365.85 um strip takes eight columns, one more than the plan's shorter strip.
+The columns stand as near the die's centre as lets every pad stay 2 um clear of the
+partition's west edge, from 32.9 um on, so three columns lie over the always-on region and five
+over the decoder. Each rail draws only on the bumps over its own region. ``VDD_AON`` and
+``VSS`` alternate over the always-on region, ``VDD_DEC`` and ``VSS`` over the decoder, both
+ways, which gives three bumps each to ``VDD_AON`` and its ``VSS`` and five each to
+``VDD_DEC`` and its ``VSS``. "Integration of trig_slice" lists them.
 
 The static IR drop may reach 3% on each rail at 1.25 times peak power. Static drop is
 proportional to current, so at peak power the limit is 3% / 1.25 = 2.4%. The drop of the

@@ -73,6 +73,7 @@ rs_decoder-eco trig_slice-eco: %-eco:
 # both levels to GDS: the partition, its views from the routed database, then the top
 layout:
 	$(MAKE) -C $(FLOW_ROOT) rs_decoder-final
+	$(MAKE) -C $(FLOW_ROOT) rs_decoder-eco
 	$(MAKE) -C $(FLOW_ROOT) rs_decoder-views
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
 	$(MAKE) -C $(FLOW_ROOT) bumps
@@ -93,16 +94,18 @@ rs_decoder-timing trig_slice-timing: %-timing:
 $(FLOW_BUILD)/rs_decoder/views/rs_decoder.lef:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk rs_decoder-views
 
-# abstract and timing views of the partition, from the routed database once it exists
-VIEW_ODB = $(if $(wildcard $(call results,rs_decoder)/6_final.odb),6_final.odb,3_place.odb)
+# abstract and timing views of the partition, from the routed database once it exists,
+# after its ECO where that has run
+VIEW_RESULTS = $(if $(wildcard $(call eco_results,rs_decoder)/6_final.odb),$(call eco_results,rs_decoder),$(call results,rs_decoder))
+VIEW_ODB = $(if $(wildcard $(VIEW_RESULTS)/6_final.odb),6_final.odb,3_place.odb)
 rs_decoder-views:
 	$(call orfs,rs_decoder) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/slow_libs.txt
 	$(call orfs,rs_decoder) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/fast_libs.txt
 	$(call orfs,rs_decoder) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p' > $(FLOW_BUILD)/rs_decoder/typical_libs.txt
 	mkdir -p $(FLOW_BUILD)/rs_decoder/views
 	FLOW_SCRIPTS=$(FLOW_ROOT)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  ODB=$(call results,rs_decoder)/$(VIEW_ODB) \
-	  $(if $(filter 6_final.odb,$(VIEW_ODB)),SPEF=$(call results,rs_decoder)/6_final.spef) \
+	  ODB=$(VIEW_RESULTS)/$(VIEW_ODB) \
+	  $(if $(filter 6_final.odb,$(VIEW_ODB)),SPEF=$(VIEW_RESULTS)/6_final.spef) \
 	  SDC=$(FLOW_ROOT)/flow/rs_decoder.sdc \
 	  VIEWS=$(FLOW_BUILD)/rs_decoder/views \
 	  SLOW_LIBS_FILE=$(FLOW_BUILD)/rs_decoder/slow_libs.txt \

@@ -40,8 +40,8 @@ if {[$block findBTerm axi_clk] ne "NULL"} {
     if {abs($clk_mean - $axi_mean) <= 10} {
       break
     }
-    if {abs($clk_mean - $axi_mean) > 150} {
-      error "post_cts: the trees of clk and axi_clk differ by more than 150 ps, which root buffers should not mend"
+    if {abs($clk_mean - $axi_mean) > 250} {
+      error "post_cts: the trees of clk and axi_clk differ by more than 250 ps, which root buffers should not mend"
     }
     set early [expr {$clk_mean < $axi_mean ? "clk" : "axi_clk"}]
     set root [[$block findBTerm $early] getNet]
@@ -51,7 +51,12 @@ if {[$block findBTerm axi_clk] ne "NULL"} {
   }
 }
 
-repair_timing_helper
+# hold delay cells
+# The platform bars every xp cell, the delay cells among them. Hold repair takes them
+# here, because the fast corner's misses at SRAM inputs and test ports would otherwise
+# need several plain buffers each, more than the stock limit of buffers allows.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

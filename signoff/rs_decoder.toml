@@ -3,11 +3,12 @@ design = "designs/rs_decoder.json"
 
 [vars]
 results = "build/flow/rs_decoder/results/asap7/rs_decoder/base"
+eco = "build/flow/rs_decoder/results/asap7/rs_decoder/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +56,8 @@ reason = "scan flip-flops are swapped in and stitched into four chains after syn
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode reaches the partition so that its constraints can name the capture mode, as the top's do; its clock gates take scan_en as their test enable, so no logic reads it"
