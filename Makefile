@@ -1,7 +1,7 @@
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all test ci model-test solver-check decoder-check units-check bench function
+.PHONY: all test ci model-test solver-check decoder-check units-check bench function xsim-rtl netlist-checks netlist-checks-bad
 
 all: place
 
@@ -24,8 +24,28 @@ bench:
 	signoff run signoff/trig_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/trig_slice.function
 	signoff run signoff/rs_decoder.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/rs_decoder.function
 
+# four-state simulations of the RTL and their failing cases
+xsim-rtl:
+	bash tests/xsim/reset_check.sh --rtl-only
+	bash tests/xsim/reset_check.sh --rtl-only --self-test
+	bash tests/xsim/decoder_off.sh --rtl-only
+	bash tests/xsim/decoder_off.sh --rtl-only --self-test
+
+# checks of the final netlists of both levels, after make layout
+netlist-checks:
+	bash tests/scan/run.sh
+	bash tests/netlist/run.sh
+	bash tests/xsim/reset_check.sh --netlist-only
+	bash tests/xsim/decoder_off.sh --netlist-only
+
+# the same checks on their failing cases
+netlist-checks-bad:
+	bash tests/scan/run.sh --self-test
+	bash tests/netlist/run.sh --self-test
+	bash tests/xsim/decoder_off.sh --netlist-only --self-test
+
 -include flow/flow.mk
 
-test: model-test solver-check decoder-check units-check bench
+test: model-test solver-check decoder-check units-check bench xsim-rtl
 
 ci: test place early floorplan-check
