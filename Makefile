@@ -1,7 +1,7 @@
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all test ci model-test solver-check decoder-check units-check bench function xsim-rtl netlist-checks netlist-checks-bad
+.PHONY: all test ci model-test solver-check decoder-check units-check bench function xsim-rtl netlist-checks netlist-checks-bad layout-checks layout-checks-bad
 
 all: place
 
@@ -43,6 +43,22 @@ netlist-checks-bad:
 	bash tests/scan/run.sh --self-test
 	bash tests/netlist/run.sh --self-test
 	bash tests/xsim/decoder_off.sh --netlist-only --self-test
+
+# own layout and timing figures of both levels, after make layout and both sign-off runs
+PARTITION_ODB = build/flow/rs_decoder/results/asap7/rs_decoder/eco/6_final.odb
+layout-checks:
+	tclsh flow/checks/flat_timing.tcl
+	tclsh flow/checks/slvt_share.tcl --partition $(PARTITION_ODB)
+	tclsh flow/checks/utilization.tcl --partition $(PARTITION_ODB)
+	tclsh flow/checks/clocks.tcl --partition $(PARTITION_ODB)
+	tclsh flow/checks/ir_per_rail.tcl
+
+layout-checks-bad:
+	tclsh flow/checks/flat_timing.tcl --self-test
+	tclsh flow/checks/slvt_share.tcl --self-test --partition $(PARTITION_ODB)
+	tclsh flow/checks/utilization.tcl --self-test --partition $(PARTITION_ODB)
+	tclsh flow/checks/clocks.tcl --self-test --partition $(PARTITION_ODB)
+	tclsh flow/checks/ir_per_rail.tcl --self-test
 
 -include flow/flow.mk
 
