@@ -35,5 +35,9 @@ through a buffer tree to the synchronous resets of every register.
 The miss is within the 44 ps allowed at placement. The fix is a register on ``rst_n`` at the
 partition's port, from which the reset tree then has a whole period; the plan already states
 that every partition input goes straight into a register, and this port is the exception.
-It is not made yet, because it moves the reset of every register by one cycle and needs the
-bench and mutants again.
+
+
+The register was added in 245165a. Only the units take it; the input and output registers
+keep the port's reset, so the ports behave as before and the bench and its mutants pass
+unchanged. Placed again (run 8), the partition has +165.8 ps in ``func`` and ``capture``,
+and the reset port is no longer among the worst paths.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics.
-Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
+ideal clocks and placement parasitics. Runs 9 and 10 give sign-off's figures on the extracted
+layout (setup at SS, hold at FF).
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +97,39 @@ Overflow and DRC counts need global and detailed routing, which no run has reach
      - not run
      - not kept
      -
+   * - 8
+     - 245165a
+     - rs_decoder
+     - placement
+     - 165.8
+     - 0
+     - 11.7
+     - not run
+     - not run
+     - not kept
+     - rst-port
+   * - 9
+     - 3a37223, final report 7f22d63
+     - rs_decoder
+     - GDS
+     - 31.2
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - not kept
+     - signoff-first
+   * - 10
+     - 89babd0
+     - rs_decoder
+     - ECO on run 9
+     - 22.4
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 6,888
+     - signoff-first
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.
