@@ -399,7 +399,9 @@ either order. A write and a read that are both pending in the same cycle are ser
 first, so a read of the same address returns the new value. Byte strobes apply to
 configuration registers. Accesses to unmapped addresses complete with ``SLVERR``; reads
 return 0 and writes change nothing. Writes to read-only registers are ignored with
-``OKAY``, except the counters, which any write clears.
+``OKAY``, except the counters, which any write clears. Registers are 32-bit words, so the
+two lowest address bits are not decoded, and the responses are ``OKAY`` or ``SLVERR`` only,
+so bit 0 of ``axi_bresp`` and ``axi_rresp`` is always 0.
 
 Registers
 ---------

@@ -54,3 +54,13 @@ reason = "the core reset is asynchronous at the pin and passes a two-stage synch
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0 (interface, section AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two lowest address bits are not decoded (interface, section AXI4-Lite)"

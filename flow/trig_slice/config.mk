@@ -33,3 +33,7 @@ export MACRO_PLACE_HALO = 0 0
 # chains 4 to 7 through rs_decoder.
 export SCAN_CHAINS = clk:0 clk:1 clk:2 axi_clk:3
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/trig_slice/pdn_join.tcl
+
+# The partition's GDS, after its ECO where that has run, is merged into the top's.
+DECODER_RESULTS = $(PROJECT_DIR)/build/flow/rs_decoder/results/asap7/rs_decoder
+export ADDITIONAL_GDS = $(firstword $(wildcard $(DECODER_RESULTS)/eco/6_final.gds) $(DECODER_RESULTS)/base/6_final.gds)
