@@ -8,66 +8,97 @@ beats are kept in a capture buffer that is read over AXI4-Lite. The decoder is a
 partition (`rs_decoder`) on its own rail, which the board switches off when the scope
 triggers on raw data; the top (`trig_slice`) is the hand-off block.
 
-![trig_slice after placement, rs_decoder to the east](doc/images/trig_slice_placed.png)
+![trig_slice routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
 
-The RTL is not frozen and the design is not signed off: both levels have been taken through
-placement, none through clock tree, routing or GDS.
+Both levels have been taken to GDS and through a whole `signoff run`. Neither is signed off.
+`rs_decoder` passes every check but `ir`. The top passes its timing in every mode and corner
+and fails on its ground join to the partition. The RTL of this pass is that of commit
+245165a; the layout figures below come from the flow of commit 89babd0 and the sign-off runs
+recorded in `runs/signoff.csv`.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +104.4 ps top (run 7, commit 9b6afdc), -21.1 ps partition on its `rst_n` port (run 6, commit 5596883), after placement with ideal clocks | `runs/runs.rst` |
-| hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
-| SLVT share | at most 35% of cells | 19.6% top, 31.0% partition, after placement | runs 4 and 5 |
-| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | not measured (no routed grid) | |
-| solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver`, commit af9301a |
-| latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run | bench, commit 43bf04a |
+| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +22.4 ps partition, top in the table below | sign-off, run 10 and the top's run |
+| hold at FF (and TT, SS), every mode | slack >= 0 | +6.1 ps partition | sign-off, run 10 |
+| SLVT share | at most 35% of cells | 16.0% top (placed), 26.2% partition (final) | `flow/checks/slvt_share.tcl` |
+| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | partition 1.61% on VDD_DEC and 1.58% on VSS, over its share | sign-off `ir`, run 10 |
+| solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
+| latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run, also on the combined final netlists | bench, `tests/netlist` |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
-| size | about 52,000 cells | 69,980 placed (46,101 partition, 23,879 top) with `N_CMP` = 4 | runs 4 and 5 |
-| starting utilization | 53% | 53.9% always-on, 53.2% partition | runs 4 and 5 |
-| final-netlist simulations (decoder off, power-up, BIST) | pass | not run | |
+| size | about 52,000 cells | 48,593 placed in the partition (with 1,618 hold buffers), top below | sign-off `placement` |
+| starting utilization | 53% | 53.8% always-on, 53.2% partition | `flow/checks/utilization.tcl` |
+| final-netlist simulations (power-up, BIST, decoder off) | pass | pass on the routed partition with the placed top; decoder off passes, the four-state reset check fails on the netlist | `tests/netlist`, `tests/xsim` |
 
 The placed size is 35% over the plan. The solver (21,500 cells) and the marker search at 32
 bit offsets per lane account for most of it. `N_CMP` is at the low end of its range, and the
 function is not cut; the specification corrects the planned size.
 
+## Sign-off
+
+| check | rs_decoder (ECO database) | trig_slice |
+|---|---|---|
+| function: design, bench, coverage, mutants, gatesim | pass (lines 98.9%, branches 97.4%, mutants 90% and 85%) | see below |
+| logic: size, equiv, rtl, structure, crossings | pass | pass after the allowed AXI bits |
+| timing: slack, clocks, electrical, sdc, constrained, exceptions | pass | slack passes in all 72 items; electrical fails on two slews |
+| layout: placement, macros, grid, routing, power, ir | ir fails | grid, macros and routing fail on the ground join |
+| decks: drc, lvs | pass | see below |
+
+The README's figures for the top are completed from `build/signoff/trig_slice/report.json`
+only where its run finished before this commit.
+
 ## Closed and open
 
-Closed at RTL: the bench's nine runs pass on the RTL, and its mutants meet both bars under
-`signoff` at both levels. The reference model, the solver and decoder unit checks and the unit benches of the
-front end, registers, trigger and capture buffer pass. Every review finding has its covering
-test in `doc/design_review.rst`.
+Closed in this pass: the partition's reset port (a register on `rst_n`, +165.8 ps at
+placement), clock trees at both levels with the SRAMs on leaf buffers of their own and the
+partition's clock gate on the clock port (`runs/clock-trees.rst`), routing of both levels with
+no router violation, GDS of both, the partition's ECO stage (`flow/eco.tcl`), the bump plan
+(`flow/bumps.tcl`, `doc/bumps.csv`) given to sign-off as feed points, and the project's own
+checks with their failing cases.
 
 Open, each listed in `signoff/pending`:
 
-- the partition's `rst_n` port misses setup by 21.1 ps at placement and needs a port
-  register (`runs/rst-port.rst`);
-- the top's power grid: `VSS` over the partition is not joined in metal to the always-on
-  `VSS`, and `VDD_DEC` has no pin at the top;
-- clock trees, routing, GDS and every layout, deck and timing check of a full sign-off run;
-- the project's own scripts for scan shift, the four-state reset check, the final-netlist
-  simulations, flat timing, SLVT share and IR drop per rail.
+- the partition's IR drop, three times its share, at its delay-buffer macros;
+- the top's ground join: the always-on M8 straps stop 0.08 um short of the partition's VSS
+  pins, and an M8 join meets the partition's M8 obstruction, so the partition's M8 pins must
+  reach its edge first;
+- two slews of 367 ps against 320 ps at the top, on a port buffer and a hold buffer;
+- the four-state reset check on the netlists (the lane lock's `match_q` has no reset, and some
+  scan chains end on registers without one);
+- clock skew and insertion against the project's own readings of 44.4 ps and 270 ps.
 
-Weaknesses seen and not yet answered: eight mutants survive (both bars are still met), in
-the always-on BIST background register, the decoder BIST's step condition, the deskew read
-queue and collision compare, the deskew controller's idle state, the capture staging register
-and a register-file counter carry. Each needs a sharper test.
-The east-edge repeaters sit in an always-on band of four rows above the
-partition, which the plan did not have; `runs/east-band.rst` gives the reason.
+Weaknesses seen and not yet answered:
+
+- The bench's `resets` run fails with other values of `+seed`. The checker records
+  `TRIGGER_ARM` only after the write's response, while the design applies it when `BVALID`
+  rises; a block strobe in between is flagged. The design meets the specification; the
+  bench's checker needs the fix, which is not made in this pass. A second checker fault
+  compares a deskew start against a bound that depends on codewords not yet sent.
+- The bench stops with a null dereference (`tb/trig_slice_tb.sv`, line 678) instead of
+  BENCH FAIL when an unexpected strobe starts a deskew run early.
+- `trig_fec_cause` is loaded from the enabled conditions only, while the interface says it
+  gives both conditions whether or not each is enabled. No bench run catches it.
+- The `sequencer` run does not catch a sequencer with its arm gate removed; `resets` does.
+- `dec_off` holds `dec_iso_en` by case analysis, which stops at the isolation register, so
+  that mode still times paths out of `u_dec`.
+- Mutant survivors, six in the partition and eight at the top, each need a sharper test.
 
 ## Use
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3.11.
+ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 3.11, tclsh.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit checks, the bench and its mutants under `signoff`, `rs_decoder` to global placement, `signoff --early` on both levels, the floorplan check and its failing case |
+| `make ci` | the test command: model tests, unit checks, the bench and its mutants under `signoff`, the four-state RTL checks and their failing cases, `rs_decoder` to global placement, `signoff --early` on both levels, the floorplan check and its failing case |
 | `make test` | the checks that need no layout |
-| `make -f flow/flow.mk rs_decoder-place rs_decoder-views trig_slice-place` | both levels through placement |
-| `make -f flow/flow.mk rs_decoder-timing trig_slice-timing` | slack per mode at the slow corner |
+| `make layout` | both levels to GDS: the partition, its ECO, its views, the top and the bump table |
+| `signoff run signoff/rs_decoder.toml`, then `signoff/trig_slice.toml` | sign-off of each level after `make layout` |
+| `make netlist-checks`, `make netlist-checks-bad` | scan shift, combined final-netlist simulation and four-state checks, and their failing cases |
+| `make layout-checks`, `make layout-checks-bad` | flat timing, SLVT share, utilization, clock skew and insertion, IR per rail, and their failing cases |
 
-Build products go to `build/`. The documents are `doc/specification.rst`,
-`doc/interface.rst`, `doc/integration.rst` and `doc/design_review.rst`; run records are in
-`runs/`.
+`make layout` takes about three hours on 8 threads, most of it in detailed routing, so the
+test command stops at global placement. Build products go to `build/`. The documents are
+`doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst` and
+`doc/design_review.rst`; run records are in `runs/`.
