@@ -130,6 +130,17 @@ layout (setup at SS, hold at FF).
      - 0
      - 6,888
      - signoff-first
+   * - 11
+     - 89babd0
+     - trig_slice
+     - GDS
+     - see below
+     - 0
+     - see below
+     - 0
+     - 0
+     - not kept
+     - signoff-first, clock-trees
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.
