@@ -134,9 +134,9 @@ layout (setup at SS, hold at FF).
      - 89babd0
      - trig_slice
      - GDS
-     - see below
+     - 28.3
      - 0
-     - see below
+     - 7.0
      - 0
      - 0
      - not kept

@@ -20,8 +20,8 @@ recorded in `runs/signoff.csv`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +22.4 ps partition, top in the table below | sign-off, run 10 and the top's run |
-| hold at FF (and TT, SS), every mode | slack >= 0 | +6.1 ps partition | sign-off, run 10 |
+| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +22.4 ps partition, +28.3 ps top, +22.4 ps flat across both | sign-off, runs 10 and 11; `flow/checks/flat_timing.tcl` |
+| hold at FF (and TT, SS), every mode | slack >= 0 | +6.1 ps partition, +7.0 ps top, +6.1 ps flat | sign-off, runs 10 and 11; flat timing |
 | SLVT share | at most 35% of cells | 16.0% top (placed), 26.2% partition (final) | `flow/checks/slvt_share.tcl` |
 | static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | partition 1.61% on VDD_DEC and 1.58% on VSS, over its share | sign-off `ir`, run 10 |
 | solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
