@@ -22,14 +22,14 @@ recorded in `runs/signoff.csv`.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +22.4 ps partition, +28.3 ps top, +22.4 ps flat across both | sign-off, runs 10 and 11; `flow/checks/flat_timing.tcl` |
 | hold at FF (and TT, SS), every mode | slack >= 0 | +6.1 ps partition, +7.0 ps top, +6.1 ps flat | sign-off, runs 10 and 11; flat timing |
-| SLVT share | at most 35% of cells | 16.0% top (placed), 26.2% partition (final) | `flow/checks/slvt_share.tcl` |
-| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | partition 1.61% on VDD_DEC and 1.58% on VSS, over its share | sign-off `ir`, run 10 |
+| SLVT share | at most 35% of cells | 14.0% top, 26.2% partition, 21.6% together (final) | `flow/checks/slvt_share.tcl` |
+| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | top 7.69% on VDD_AON and 4.75% on VDD_DEC, partition 1.61% on VDD_DEC and 1.58% on VSS, all over their shares | sign-off `ir`, runs 10 and 11 |
 | solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
 | latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run, also on the combined final netlists | bench, `tests/netlist` |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
-| size | about 52,000 cells | 48,593 placed in the partition (with 1,618 hold buffers), top below | sign-off `placement` |
-| starting utilization | 53% | 53.8% always-on, 53.2% partition | `flow/checks/utilization.tcl` |
-| final-netlist simulations (power-up, BIST, decoder off) | pass | pass on the routed partition with the placed top; decoder off passes, the four-state reset check fails on the netlist | `tests/netlist`, `tests/xsim` |
+| size | about 52,000 cells | 77,120 placed: 48,593 in the partition and 28,527 at the top, repair and hold buffers included | `flow/checks/slvt_share.tcl` |
+| starting utilization | 53% | 53.8% always-on, 53.2% partition; 58.0% and 53.6% at the end | `flow/checks/utilization.tcl` |
+| final-netlist simulations (power-up, BIST, decoder off) | pass | workload, BIST and resets pass on both final netlists together; scan shift passes through all 12 chains; decoder off passed on the placed top; the four-state reset check fails on the netlists | `tests/netlist`, `tests/scan`, `tests/xsim` |
 
 The placed size is 35% over the plan. The solver (21,500 cells) and the marker search at 32
 bit offsets per lane account for most of it. `N_CMP` is at the low end of its range, and the
@@ -37,16 +37,13 @@ function is not cut; the specification corrects the planned size.
 
 ## Sign-off
 
-| check | rs_decoder (ECO database) | trig_slice |
+| check | rs_decoder (run 10, ECO database) | trig_slice (run 11) |
 |---|---|---|
-| function: design, bench, coverage, mutants, gatesim | pass (lines 98.9%, branches 97.4%, mutants 90% and 85%) | see below |
-| logic: size, equiv, rtl, structure, crossings | pass | pass after the allowed AXI bits |
-| timing: slack, clocks, electrical, sdc, constrained, exceptions | pass | slack passes in all 72 items; electrical fails on two slews |
-| layout: placement, macros, grid, routing, power, ir | ir fails | grid, macros and routing fail on the ground join |
-| decks: drc, lvs | pass | see below |
-
-The README's figures for the top are completed from `build/signoff/trig_slice/report.json`
-only where its run finished before this commit.
+| function: design, bench, coverage, mutants, gatesim | pass (lines 98.9%, branches 97.4%, mutants 90% and 85%) | bench and coverage pass; gatesim fails the power run on the final netlist; mutants not reached before this commit |
+| logic: size, equiv, rtl, structure, crossings | pass | pass (structure after the AXI bits were allowed, in a run of its own) |
+| timing: slack, clocks, electrical, sdc, constrained, exceptions | pass | pass but electrical (two slews) |
+| layout: placement, macros, grid, routing, power, ir | ir fails | grid, macros and routing fail on the ground join; ir fails |
+| decks: drc, lvs | pass | lvs fails on the ground join (a VSS open); drc not reached before this commit |
 
 ## Closed and open
 
@@ -63,7 +60,10 @@ Open, each listed in `signoff/pending`:
 - the top's ground join: the always-on M8 straps stop 0.08 um short of the partition's VSS
   pins, and an M8 join meets the partition's M8 obstruction, so the partition's M8 pins must
   reach its edge first;
+- the top's IR drop, four times its share on VDD_AON, with three bumps a rail;
 - two slews of 367 ps against 320 ps at the top, on a port buffer and a hold buffer;
+- the top's power run on the final netlist, whose scan_en toggling shifts the always-on
+  chains while the bench expects no strobe;
 - the four-state reset check on the netlists (the lane lock's `match_q` has no reset, and some
   scan chains end on registers without one);
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps.
