@@ -87,3 +87,23 @@ edge, a change to the partition's grid, and is listed in ``signoff/pending``.
    FAIL  electrical   21 of 25 items passed
            fail slew/dec_on/SS: 2 pins over; worst input473/A 0.3667 ns (at most 0.32), hold5400/Y 0.3647 ns (at most 0.32)
    PASS  slack        72 of 72 items passed
+   FAIL  ir           0 of 3 items passed
+           fail drop/VDD_AON: 7.6879 % (at most 1.9), 53.8 mV at u_lane_front/lane[2].fifo.fifo_memory/macro (132.052, 55.296)
+           fail drop/VDD_DEC: 4.7539 % (at most 1.9), 33.3 mV at u_dec (261.846, 34.384)
+   FAIL  gatesim      17 of 18 items passed
+           fail final/test=power: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 6166: FEC strobe while the decoder is isolated and scan_en toggles
+
+The same ground join leaves ``VSS`` open in ``lvs``. The top's drop is four times its share
+on ``VDD_AON``. Each rail has three bumps over the always-on region, and the sources are one
+point on each M9 strap crossing under a pad, on straps of 1.6 um at a 10.8 um pitch; the
+deskew SRAMs in the north-east of the always-on region are the farthest from any bump. A
+denser M9 mesh and more feed points under each pad come first; the bump pitch is the
+requirements'.
+
+The power run fails on the final top netlist from every start, and passes on the RTL and
+the synthesised netlist. With the decoder isolated it toggles ``scan_en`` in functional use,
+to show that the clamps hold, and expects no FEC or corrected strobe. In the scanned netlist
+``scan_en`` shifts every always-on chain, so the trigger's registers take shifted data and
+strobe. The clamps themselves are shown to hold by the scan shift simulation with the
+decoder off, whose chains 4 to 7 read 0 in every cycle. The run's expectation needs to change
+with the netlist in mind.
