@@ -11,8 +11,9 @@ triggers on raw data; the top (`trig_slice`) is the hand-off block.
 ![trig_slice routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
 
 Both levels have been taken to GDS and through a whole `signoff run`. Neither is signed off.
-`rs_decoder` passes every check but `ir`. The top passes its timing in every mode and corner
-and fails on its ground join to the partition. The RTL of this pass is that of commit
+`rs_decoder` passes every check but `ir`. The top passes its timing in every mode and corner,
+its DRC and its mutants, and fails on its ground join to the partition, its IR drop, two
+slews and one netlist run of its bench. The RTL of this pass is that of commit
 245165a; the layout figures below come from the flow of commit 89babd0 and the sign-off runs
 recorded in `runs/signoff.csv`.
 
@@ -29,7 +30,7 @@ recorded in `runs/signoff.csv`.
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
 | size | about 52,000 cells | 77,120 placed: 48,593 in the partition and 28,527 at the top, repair and hold buffers included | `flow/checks/slvt_share.tcl` |
 | starting utilization | 53% | 53.8% always-on, 53.2% partition; 58.0% and 53.6% at the end | `flow/checks/utilization.tcl` |
-| final-netlist simulations (power-up, BIST, decoder off) | pass | workload, BIST and resets pass on both final netlists together; scan shift passes through all 12 chains; decoder off passed on the placed top; the four-state reset check fails on the netlists | `tests/netlist`, `tests/scan`, `tests/xsim` |
+| final-netlist simulations (power-up, BIST, decoder off) | pass | workload, BIST and resets pass on both final netlists together; scan shift passes through all 12 chains; decoder off passes on both final netlists (no unknown reaches an always-on register or a port, raw triggering goes on); the four-state reset check fails on the netlists | `tests/netlist`, `tests/scan`, `tests/xsim` |
 
 The placed size is 35% over the plan. The solver (21,500 cells) and the marker search at 32
 bit offsets per lane account for most of it. `N_CMP` is at the low end of its range, and the
@@ -39,11 +40,11 @@ function is not cut; the specification corrects the planned size.
 
 | check | rs_decoder (run 10, ECO database) | trig_slice (run 11) |
 |---|---|---|
-| function: design, bench, coverage, mutants, gatesim | pass (lines 98.9%, branches 97.4%, mutants 90% and 85%) | bench and coverage pass; gatesim fails the power run on the final netlist; mutants not reached before this commit |
+| function: design, bench, coverage, mutants, gatesim | pass (lines 98.9%, branches 97.4%, mutants 90% and 85%) | bench, coverage and mutants pass; gatesim fails the power run on the final netlist |
 | logic: size, equiv, rtl, structure, crossings | pass | pass (structure after the AXI bits were allowed, in a run of its own) |
 | timing: slack, clocks, electrical, sdc, constrained, exceptions | pass | pass but electrical (two slews) |
 | layout: placement, macros, grid, routing, power, ir | ir fails | grid, macros and routing fail on the ground join; ir fails |
-| decks: drc, lvs | pass | lvs fails on the ground join (a VSS open); drc not reached before this commit |
+| decks: drc, lvs | pass | drc passes; lvs fails on the ground join (a VSS open) |
 
 ## Closed and open
 
