@@ -55,8 +55,9 @@ First review
      - high
      - The isolation registers are not scan cells. Their inputs are ports held steady in
        test.
-     - scan shift simulation through every chain, and the decoder-off simulation with the
-       decoder's outputs unknown
+     - scan shift simulation through every chain (``tests/scan``), and the decoder-off
+       simulation with the decoder's outputs unknown (``tests/xsim/decoder_off.sh``), both
+       passing on the final netlists
    * - R5
      - A 5 um always-on strip east of the partition cannot have a bump on the 45 um grid,
        and no always-on strap crosses the partition, so its rails are an island.
@@ -103,7 +104,8 @@ First review
      - medium
      - The power workload is at least the peak, with codewords back to back, 15 errors each
        and every comparator armed.
-     - ``+test=workload``, with its activity and power recorded beside the drop figures
+     - ``+test=workload``, whose activity gives sign-off's power and drop (42.1 mW in the
+       partition)
    * - R11
      - The port table gave delays as before and after the clock, which read literally gives
        the east inputs 439 ps of input delay instead of 450.
@@ -154,8 +156,9 @@ Second review
      - high
      - Every register from ``dec_iso_en`` and ``dec_rail_good`` up to the clamps is left
        out of scan.
-     - scan shift simulation with random data in every chain, decoder on and off (open
-       until that simulation exists)
+     - scan shift simulation with random data in every chain, decoder on and off
+       (``tests/scan``), passing on the final netlists with chains 4 to 7 at 0 while the
+       decoder is off
    * - S5
      - The effect of each reset was undefined, and a decoder reset during its BIST run left
        the run hanging.

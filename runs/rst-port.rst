@@ -36,7 +36,6 @@ The miss is within the 44 ps allowed at placement. The fix is a register on ``rs
 partition's port, from which the reset tree then has a whole period; the plan already states
 that every partition input goes straight into a register, and this port is the exception.
 
-
 The register was added in 245165a. Only the units take it; the input and output registers
 keep the port's reset, so the ports behave as before and the bench and its mutants pass
 unchanged. Placed again (run 8), the partition has +165.8 ps in ``func`` and ``capture``,
