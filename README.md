@@ -13,9 +13,14 @@ triggers on raw data; the top (`trig_slice`) is the hand-off block.
 Both levels have been taken to GDS and through a whole `signoff run`. Neither is signed off.
 `rs_decoder` passes every check but `ir`. The top passes its timing in every mode and corner,
 its DRC and its mutants, and fails on its ground join to the partition, its IR drop, two
-slews and one netlist run of its bench. The RTL of this pass is that of commit
-245165a; the layout figures below come from the flow of commit 89babd0 and the sign-off runs
-recorded in `runs/signoff.csv`.
+slews and one netlist run of its bench.
+
+Every layout and sign-off figure below comes from the databases that the flow of commit
+89babd0 built from the RTL of commit 245165a: run 10 for `rs_decoder` and run 11 for
+`trig_slice` in `runs/runs.rst`, with sign-off's figures in `runs/signoff.csv`. The project's
+own checks (`tests/scan`, `tests/netlist`, `tests/xsim`, `flow/checks`) ran on those same
+databases with their scripts as of commit 1c4af30, and the solver, bench and RTL figures
+come from the test command at commit 1c4af30.
 
 ## Targets
 
@@ -24,8 +29,10 @@ recorded in `runs/signoff.csv`.
 | setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +22.4 ps partition, +28.3 ps top, +22.4 ps flat across both | sign-off, runs 10 and 11; `flow/checks/flat_timing.tcl` |
 | hold at FF (and TT, SS), every mode | slack >= 0 | +6.1 ps partition, +7.0 ps top, +6.1 ps flat | sign-off, runs 10 and 11; flat timing |
 | SLVT share | at most 35% of cells | 14.0% top, 26.2% partition, 21.6% together (final) | `flow/checks/slvt_share.tcl` |
-| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | top 7.69% on VDD_AON and 4.75% on VDD_DEC, partition 1.61% on VDD_DEC and 1.58% on VSS, all over their shares | sign-off `ir`, runs 10 and 11 |
+| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | at the workload (the peak): top 7.69% on VDD_AON and 4.75% on VDD_DEC, partition 1.61% on VDD_DEC and 1.58% on VSS, each over its share; at 1.25 times that, 9.6% on VDD_AON and (4.75 + 1.61) x 1.25 = 8.0% on VDD_DEC against 3%; the top's VSS not computed, since it is in two pieces | sign-off `ir`, runs 10 and 11; `flow/checks/ir_per_rail.tcl` fails for want of the top's VSS result |
 | solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
+| power at the workload | none | 103.9 mW top with the partition, 42.1 mW partition | sign-off `power`, runs 10 and 11 |
+| clock skew and insertion at SS | none in the requirements; the project reads 44.4 ps and 270 ps | top `clk` 76.0 ps and 378.7 ps, `axi_clk` 369.0 ps insertion, partition 58.2 ps and 317.0 ps, both levels together 169.1 ps and 471.9 ps; sign-off's port-register skew 29.5 ps partition, 14.5 ps top (passes) | `flow/checks/clocks.tcl`, sign-off `clocks` |
 | latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run, also on the combined final netlists | bench, `tests/netlist` |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
 | size | about 52,000 cells | 77,120 placed: 48,593 in the partition and 28,527 at the top, repair and hold buffers included | `flow/checks/slvt_share.tcl` |
