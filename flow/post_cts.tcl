@@ -21,6 +21,54 @@ foreach entry $::early_clock_pins {
   lassign $entry iterm net_name
   $iterm connect [$block findNet $net_name]
   puts "post_cts: [[$iterm getInst] getName] on $net_name"
+
+  # An ICGx1 drove the partition's clock pin with 319 ps of slew at SS on run 13, which
+  # made its clock-to-output 432 ps and left a scan output 3 ps short. ICGx4 gives about
+  # 90 ps, and an estimate on run 13 improved setup and hold across the boundary at
+  # both corners.
+  set gate [$iterm getInst]
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  puts "post_cts: [$gate getName] now [[$gate getMaster] getName]"
+}
+
+# leaf buffers next to their registers
+# The H-tree leaves a gated tree's leaf buffers at its branch points, up to 30 um from
+# their registers. On run 13 such a leaf wire gave 77 ps of clock slew at TT against
+# 60 ps. Each leaf buffer that drives registers and stands farther than LEAF_PULL_UM
+# from their centre is moved to it, and legalized with the rest below.
+if {[info exists ::env(LEAF_PULL_UM)]} {
+  set units [$block getDbUnitsPerMicron]
+  set pull [expr {$::env(LEAF_PULL_UM) * $units}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![drives_registers $net]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    lassign [$inst getLocation] x y
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $pull} {
+      $inst setLocation $centre_x $centre_y
+      incr moved
+    }
+  }
+  puts "post_cts: $moved leaf buffers moved to their registers"
 }
 
 # port budgets against the built tree, then the timing repair that the stage skipped

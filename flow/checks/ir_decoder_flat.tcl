@@ -100,10 +100,19 @@ if {[in_session]} {
       }
     }
   }
+  # A strap that reaches into the partition's margin is not built by pdngen, which keeps
+  # a core grid's straps inside the core. It is left out, which can only raise the drop.
+  set core_east [expr {double([[$block getCoreArea] xMax]) / $units}]
   set missing 0
   foreach strap $straps {
     lassign $strap net low high
-    if {[format "%s %.3f %.3f" $net $low $high] ni $built} {
+    if {[format "%s %.3f %.3f" $net $low $high] in $built} {
+      continue
+    }
+    if {$low < $core_west || $high > $core_east} {
+      puts "OUTSIDE $net $low $high"
+    } else {
+      puts "MISSING $net $low $high"
       incr missing
     }
   }
@@ -343,7 +352,17 @@ if {[catch {
 }
 
 lassign [lindex [session_values $lines STRAPS] 0] strap_count missing
-result [expr {$missing == 0}] "$strap_count M9 straps of the top over u_dec rebuilt in the partition's grid ($missing missing)"
+set absent [lmap strap [session_values $lines MISSING] {format "%s at %s to %s um" {*}$strap}]
+set outside [lmap strap [session_values $lines OUTSIDE] {format "%s at %s to %s um" {*}$strap}]
+set text "$strap_count M9 straps of the top over u_dec rebuilt in the partition's grid ($missing missing"
+if {$missing} {
+  append text ": [join $absent {, }]"
+}
+append text ")"
+if {[llength $outside]} {
+  append text ", [llength $outside] reaching into its margin left out ([join $outside {, }])"
+}
+result [expr {$missing == 0 && $strap_count > [llength $outside]}] $text
 lassign [lindex [session_values $lines POWER] 0] given listed total
 result [expr {$given == $listed && $given > 0}] [format "power on %d of %d listed instances, %.1f mW" $given $listed [expr {1e3 * $total}]]
 

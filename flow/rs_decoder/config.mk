@@ -12,3 +12,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # scan
 export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
+
+# repair
+# Routed wires at SS left one net of the syndrome unit, an inverter with 66 loads, at
+# 374.5 ps against the 320 ps limit, so repair aims 20% below the limits, as at the top.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

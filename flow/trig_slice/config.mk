@@ -34,6 +34,11 @@ export MACRO_PLACE_HALO = 0 0
 export SCAN_CHAINS = clk:0 clk:1 clk:2 axi_clk:3
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/trig_slice/pdn_join.tcl
 
+# clock tree
+# Leaf buffers more than 10 um from their registers' centre are moved to it after the
+# tree is built (flow/post_cts.tcl).
+export LEAF_PULL_UM = 10
+
 # repair
 # Routed wires at SS left two port and hold-buffer nets at 367 ps against the 320 ps
 # limit, so repair aims 20% below the limits.
