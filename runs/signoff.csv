@@ -3,18 +3,18 @@ rs_decoder,bench_codeword_cycles,55
 rs_decoder,bench_latency_cycles,100
 rs_decoder,bench_workload_from_ns,1382.6
 rs_decoder,bench_workload_to_ns,16203.3
-rs_decoder,cell_area_um2,6854.79
+rs_decoder,cell_area_um2,6862.57
 rs_decoder,core_area_um2,13894.7
 rs_decoder,die_area_um2,14536
 rs_decoder,excepted_endpoints,0
 rs_decoder,exceptions,6
-rs_decoder,hold_slack_ns,0.011682
+rs_decoder,hold_slack_ns,0.013757
 rs_decoder,period_ns,0.888889
-rs_decoder,power_mw,41.9859
-rs_decoder,setup_slack_ns,0.056645
+rs_decoder,power_mw,42.0763
+rs_decoder,setup_slack_ns,0.018016
 rs_decoder,synth_cells,47290
 rs_decoder,timed_endpoints,21858
-rs_decoder,wire_length_um,291305
+rs_decoder,wire_length_um,291465
 trig_slice,bench_codeword_cycles,55
 trig_slice,bench_latency_cycles,100
 trig_slice,bench_workload_from_ns,1382.6
