@@ -32,11 +32,14 @@ xsim-rtl:
 	bash tests/xsim/decoder_off.sh --rtl-only --self-test
 
 # checks of the final netlists of both levels, after make layout
+# A failed check does not stop the later ones, and the target fails if any failed.
 netlist-checks:
-	bash tests/scan/run.sh
-	bash tests/netlist/run.sh
-	bash tests/xsim/reset_check.sh --netlist-only
-	bash tests/xsim/decoder_off.sh --netlist-only
+	status=0; \
+	bash tests/scan/run.sh || status=1; \
+	bash tests/netlist/run.sh || status=1; \
+	bash tests/xsim/reset_check.sh --netlist-only || status=1; \
+	bash tests/xsim/decoder_off.sh --netlist-only || status=1; \
+	exit $$status
 
 # the same checks on their failing cases
 netlist-checks-bad:
@@ -47,12 +50,14 @@ netlist-checks-bad:
 # own layout and timing figures of both levels, after make layout and both sign-off runs
 PARTITION_ODB = build/flow/rs_decoder/results/asap7/rs_decoder/base/6_final.odb
 layout-checks:
-	tclsh flow/checks/flat_timing.tcl
-	tclsh flow/checks/slvt_share.tcl --partition $(PARTITION_ODB)
-	tclsh flow/checks/utilization.tcl --partition $(PARTITION_ODB)
-	tclsh flow/checks/clocks.tcl --partition $(PARTITION_ODB)
-	tclsh flow/checks/ir_per_rail.tcl
-	tclsh flow/checks/ir_decoder_flat.tcl --partition $(PARTITION_ODB)
+	status=0; \
+	tclsh flow/checks/flat_timing.tcl || status=1; \
+	tclsh flow/checks/slvt_share.tcl --partition $(PARTITION_ODB) || status=1; \
+	tclsh flow/checks/utilization.tcl --partition $(PARTITION_ODB) || status=1; \
+	tclsh flow/checks/clocks.tcl --partition $(PARTITION_ODB) || status=1; \
+	tclsh flow/checks/ir_per_rail.tcl || status=1; \
+	tclsh flow/checks/ir_decoder_flat.tcl --partition $(PARTITION_ODB) || status=1; \
+	exit $$status
 
 layout-checks-bad:
 	tclsh flow/checks/flat_timing.tcl --self-test

@@ -77,7 +77,9 @@ foreach inst [$block getInsts] {
     incr number
   }
 }
-repair_design
+# Routed slews at SS came out up to 15 ps above what the flow's repair aimed at, so the
+# ECO repairs 20% below the limits as well.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 13 give sign-off's figures on the extracted
+ideal clocks and placement parasitics. Runs 9 to 15 give sign-off's figures on the extracted
 layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -163,6 +163,28 @@ layout (setup at SS, hold at FF).
      - 0
      - 4,016
      - power-grid
+   * - 14
+     - 78f6163
+     - rs_decoder
+     - GDS
+     - 18.0
+     - 0
+     - 13.8
+     - 0
+     - 0
+     - 6,863
+     - slew-and-clock-gate
+   * - 15
+     - 78f6163
+     - trig_slice
+     - GDS
+     - 31.5
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 4,007
+     - slew-and-clock-gate
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.

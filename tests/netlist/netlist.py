@@ -173,6 +173,8 @@ def write_models(cells, masters, macros, path):
                          f"{state} <= {verilog_expression(cell.latch['data_in'])};")
             lines.append(f"  wire {inverted} = ~{state};")
         for pin in cell.outputs():
+            if cell.clock_gate:
+                continue
             if pin not in cell.functions:
                 raise NetlistError(f"{master}: output {pin} has no function")
             lines.append(f"  assign {pin} = {verilog_expression(cell.functions[pin])};")
