@@ -61,14 +61,18 @@ the SDC adds 25 ps of uncertainty, setup and hold, to every path between the two
 Such a path then carries 52 ps of setup and 33 ps of hold uncertainty, against 27 ps and
 8 ps within one clock.
 
-The clock trees are built by the flow's tree builder with three changes of the project's.
+The clock trees are built by the flow's tree builder with four changes of the project's.
 The SRAMs' clock pins are taken off before the tree and each SRAM gets a leaf buffer of its
 own beside a register leaf, so they are clocked with the registers. The partition's own tree
-is 279 ps at SS, and the decoder clock gate that feeds it hangs on the ``clk`` port's net,
-within 4 um of the port and the partition's clock pin, so the partition's registers are
-clocked about when the top's are. The ``axi_clk`` tree is shorter than that of ``clk`` and
-gets buffers at its root until their mean arrivals at the registers lie within 10 ps at SS.
-"Clock trees of both levels" in the run records gives the reasons and figures.
+reaches its registers after 302 ps on average at SS. The decoder clock gate that feeds it is
+an ICGx4 and hangs on the ``clk`` port's net, within 4 um of the port and the partition's
+clock pin, so the partition's tree does not delay the top's. Its registers are then clocked
+about 110 ps after the top's at SS, which flat timing covers. A leaf buffer that the tree
+leaves more than 10 um from its registers is moved to their centre. The ``axi_clk`` tree is
+shorter than that of ``clk`` and gets buffers at its root until their mean arrivals at the
+registers lie within 10 ps at SS. "Clock trees of both levels" and "Slew repair in the
+partition and the partition's clock gate at the top" in the run records give the reasons
+and figures.
 
 Modes
 -----

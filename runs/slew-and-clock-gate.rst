@@ -177,3 +177,36 @@ stopped, since it could not end in time for a sign-off run. As in the partition'
 run 12, the scan-enable net is the one that the retry reroutes. The next attempt should hold
 ``scan_en`` by case analysis in the ECO's constraints, so that setup repair leaves that tree
 alone, and should route that net's pins before the rest.
+
+Worst paths per mode
+--------------------
+
+Sign-off's worst setup path at SS and hold path at FF in each mode, run 14 (``rs_decoder``)::
+
+   setup/func/SS            0.018016 ns, in_first$_SDFF_PN0_/QN to u_syndrome/partial[236]$_DFF_P_/D
+   output_setup/func/SS     0.19131 ns, evt_uncorrectable$_SDFF_PP0_/QN to evt_uncorrectable
+   hold/func/FF             0.013757 ns, u_chien_forney/error_pattern[8]$_SDFF_PN0_/QN to u_chien_forney/numerator_qqq[75]$_DFF_P_/SI
+   setup/shift/SS           5.6233 ns, din_data[28] to in_data[28]$_DFF_P_/D
+   output_setup/shift/SS    5.7469 ns, evt_uncorrectable$_SDFF_PP0_/QN to evt_uncorrectable
+   hold/shift/FF            0.013757 ns, u_chien_forney/error_pattern[8]$_SDFF_PN0_/QN to u_chien_forney/numerator_qqq[75]$_DFF_P_/SI
+   setup/capture/SS         0.018016 ns, in_first$_SDFF_PN0_/QN to u_syndrome/partial[236]$_DFF_P_/D
+   output_setup/capture/SS  0.19131 ns, evt_uncorrectable$_SDFF_PP0_/QN to evt_uncorrectable
+   hold/capture/FF          0.013757 ns, u_chien_forney/error_pattern[8]$_SDFF_PN0_/QN to u_chien_forney/numerator_qqq[75]$_DFF_P_/SI
+
+and run 15 (``trig_slice``)::
+
+   setup/dec_on/SS          0.03145 ns, u_transcoder/block_data[66]$_DFFE_PP_/QN to u_trigger.step_match_1[0]$_DFF_P_/D
+   output_setup/dec_on/SS   0.033848 ns, u_dec/scan_out[0] to scan_out[4]
+   hold/dec_on/FF           0.010966 ns, u_lane_front/lane[2].lock/previous_word[2]$_SDFFE_PN0P_/QN to u_lane_front/lane[2].lock/out_word[2]$_DFFE_PP_/D
+   setup/dec_off/SS         0.03145 ns, u_transcoder/block_data[66]$_DFFE_PP_/QN to u_trigger.step_match_1[0]$_DFF_P_/D
+   output_setup/dec_off/SS  0.033848 ns, u_dec/scan_out[0] to scan_out[4]
+   hold/dec_off/FF          0.010966 ns, u_lane_front/lane[2].lock/previous_word[2]$_SDFFE_PN0P_/QN to u_lane_front/lane[2].lock/out_word[2]$_DFFE_PP_/D
+   setup/shift/SS           5.6319 ns, axi_araddr[8] to u_registers/araddr_q[8]$_DFF_P_/D
+   output_setup/shift/SS    5.545 ns, u_dec/scan_out[0] to scan_out[4]
+   hold/shift/FF            0.010966 ns, u_lane_front/lane[2].lock/previous_word[2]$_SDFFE_PN0P_/QN to u_lane_front/lane[2].lock/out_word[2]$_DFFE_PP_/D
+   setup/capture/SS         0.03145 ns, u_transcoder/block_data[66]$_DFFE_PP_/QN to u_trigger.step_match_1[0]$_DFF_P_/D
+   output_setup/capture/SS  0.033848 ns, u_dec/scan_out[0] to scan_out[4]
+   hold/capture/FF          0.010966 ns, u_lane_front/lane[2].lock/previous_word[2]$_SDFFE_PN0P_/QN to u_lane_front/lane[2].lock/out_word[2]$_DFFE_PP_/D
+
+The ECO was not completed, so the top's four slew misses stand.
+The cause of the partition's setup loss from run 12 to run 14 was not traced.

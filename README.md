@@ -10,88 +10,110 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 
 ![trig_slice routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
 
-Neither level is signed off. `rs_decoder` passes every sign-off check but `electrical`, where
-one net of 66 loads has 374.5 ps of slew against 320 ps. `trig_slice` passes every check but
-`slack` (one scan-out path at -3.0 ps), `clocks` (26 clock pins at 77.3 ps against 60 ps) and
-`levels`. The drop limits are met at both levels.
+`rs_decoder` is signed off: run 14 gives SIGNOFF PASS with all 27 applicable checks.
+`trig_slice` passes every sign-off check but `electrical`, where four pins of two nets have
+up to 334.2 ps of slew against 320 ps at SS. The drop limits are met at both levels.
 
 The RTL is frozen at commit 3dd4c87. At the freeze the die outline is 365.85 by 73.17 um,
 26,769 um2, derived at 53% starting utilization (specification, section "Floorplan"). The
-frozen content starts at 54.5% in the always-on region and 53.2% in the partition. After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+frozen content starts at 54.5% in the always-on region and 53.2% in the partition. After
+the freeze an RTL change needs a reason from a report, a review or a failing test.
 
-Figures of `rs_decoder` come from run 12 in `runs/runs.rst`, built by the flow of commit
-5b79c6f and judged by a whole `signoff run` with the configuration of commit 82da4e3.
-Figures of `trig_slice` come from run 13, built by the flow of commit 82da4e3 from the
-frozen RTL and judged by a whole `signoff run` at commit 6344a2e. The project's own layout
-checks named below ran on runs 12 and 13; the netlist simulations, flat timing and the clock
-check have not been run on them. The bench, coverage and mutant figures come from the test command at commit 47ca6d3.
+Figures of `rs_decoder` come from run 14 in `runs/runs.rst` and figures of `trig_slice` from
+run 15. Both were built by the flow of commit 78f6163 from the frozen RTL. Run 14 was judged
+by a whole `signoff run` with the configuration of commit 78f6163. Run 15 was judged with
+the same configuration less the pending rows for `slack` and `clocks`, which commit ef18df4
+removes while it lists the electrical miss. The project's netlist and layout checks named below ran on runs 14 and 15.
+The bench, coverage and mutant figures come from those sign-off runs.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +56.6 ps partition (run 12); -3.0 ps top on one scan-out output (run 13) | sign-off `slack` |
-| hold at FF (and TT, SS), every mode | slack >= 0 | +11.7 ps partition (run 12); +5.8 ps top (run 13) | sign-off `slack` |
-| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at the workload, which is the peak) | partition 0.27% on VDD_DEC and 0.40% on VSS (run 12); top 1.74% on VDD_AON, 1.86% on VSS and 1.36% on VDD_DEC (run 13); at 1.25 times, 2.18% VDD_AON, 2.32% VSS, 2.03% on the VDD_DEC path; flat through both grids 2.03% VDD_DEC and 2.01% VSS | sign-off `ir`; `flow/checks/ir_per_rail.tcl`, `flow/checks/ir_decoder_flat.tcl` |
+| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +18.0 ps partition (run 14); +31.5 ps top (run 15); +18.0 ps flat through both levels | sign-off `slack`; `flow/checks/flat_timing.tcl` |
+| hold at FF (and TT, SS), every mode | slack >= 0 | +13.8 ps partition; +11.0 ps top; +11.0 ps flat | sign-off `slack`; `flow/checks/flat_timing.tcl` |
+| static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at the workload, which is the peak) | partition 0.32% on VDD_DEC and 0.36% on VSS; top 1.74% on VDD_AON, 1.85% on VSS and 1.36% on VDD_DEC; at 1.25 times, 2.18% VDD_AON, 2.32% VSS, 2.09% on the VDD_DEC path; flat through both grids 2.14% VDD_DEC and 1.98% VSS | sign-off `ir`; `flow/checks/ir_per_rail.tcl`, `flow/checks/ir_decoder_flat.tcl` |
 | solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
-| latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run | bench |
+| latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run and in the final-netlist runs | bench, `tests/netlist` |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
-| power at the workload | none | 42.0 mW partition (run 12), 104.3 mW top with the partition (run 13) | sign-off `power` |
-| SLVT share | at most 35% of cells | 13.2% top, 26.6% partition, 21.5% together | `flow/checks/slvt_share.tcl` |
-| starting utilization | 53% | 54.5% always-on, 53.2% partition; 58.4% and 53.4% at the end | `flow/checks/utilization.tcl` |
+| power at the workload | none | 42.1 mW partition, 104.3 mW top with the partition | sign-off `power` |
+| SLVT share | at most 35% of cells | 13.2% top, 26.6% partition, 21.6% together | `flow/checks/slvt_share.tcl` |
+| starting utilization | 53% | 54.5% always-on, 53.2% partition; 58.3% and 53.4% at the end | `flow/checks/utilization.tcl` |
 | coverage of the frozen RTL | 90% of lines and branches | passes at both levels | sign-off `coverage` |
+
+Flat timing reads both final netlists with their parasitics, with propagated clocks through
+the partition. Its worst setup is the partition's own path in every functional mode at SS,
+and its worst hold is a lock-unit path at the top at FF.
+
+| mode | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
+|---|---|---|---|---|
+| dec_on | 18.0 | 25.1 | 233.3 | 11.0 |
+| dec_off | 18.0 | 25.1 | 233.3 | 11.0 |
+| capture | 18.0 | 25.1 | 233.3 | 11.0 |
+| shift | 5,624.9 | 30.8 | 5,798.9 | 12.1 |
+
+TNS is 0 in every mode and corner.
 
 ## Sign-off
 
-| check group | rs_decoder (run 12) | trig_slice (run 13) |
+| check group | rs_decoder (run 14) | trig_slice (run 15) |
 |---|---|---|
 | function: design, bench, coverage, mutants, gatesim | pass | pass |
 | logic: size, equiv, rtl, structure, crossings | pass | pass |
-| timing: sdc, constrained, exceptions, corners, parasitics | pass | pass |
-| timing: slack | pass | fails, -3.0 ps at SS on `u_dec/scan_out[2]` to `scan_out[6]` |
-| timing: clocks | pass | fails, 26 clock pins at 77.3 ps against 60 ps at TT |
-| timing: electrical | fails, 41 pins of one net at 374.5 ps against 320 ps at SS | pass |
+| timing: sdc, constrained, exceptions, corners, parasitics, slack, clocks | pass | pass |
+| timing: electrical | pass, worst slew 311.4 ps | fails, 4 pins at up to 334.2 ps against 320 ps at SS |
 | layout: placement, macros, grid, routing, power, ir | pass | pass |
 | decks: drc, lvs | pass | pass |
-| project: levels | not applicable | open, the partition's electrical |
+| project: levels, goals | not applicable | pass |
 
-The top's ground join, its IR drop, its two slews and its power run on the final netlist,
-which failed in run 11, pass in run 13.
+## Project checks on runs 14 and 15
+
+| check | result |
+|---|---|
+| scan shift through all eight chains, decoder on and off (`tests/scan`) | pass |
+| final-netlist runs `workload`, `bist` and `resets` against the reference model (`tests/netlist`) | pass |
+| four-state reset check of the final netlists (`tests/xsim/reset_check.sh`) | fails, up to 4 of 150 clamp outputs unknown |
+| decoder off with its outputs unknown (`tests/xsim/decoder_off.sh`) | pass, 24 raw strobes and no unknown in always-on state or at any output |
+| flat timing, every mode and corner | pass |
+| SLVT share, IR per rail, flat drop of the decoder rails | pass |
+| utilization per region | fails at the always-on start, 54.5% |
+| clock skew and insertion against 44.4 ps and 270 ps | fails, 187.0 ps and 491.8 ps through both levels at SS |
+
+The scan, final-netlist, decoder-off and layout checks also ran on their failing cases
+(`make netlist-checks-bad`, `make layout-checks-bad`) and rejected each of them. The reset
+check's failing cases ran on the RTL only, in the test command.
 
 ## Closed and open
 
 Closed in this pass:
 
-- The partition's drop, from 1.61% to 0.40%, by a grid of twice the kit's strap density,
-  M5 straps every 1.08 um over the delay-buffer macros and M8 pins every 5.4 um
-  (`runs/power-grid.rst`).
-- The partition's M8 pins run to its edges, and its abstract leaves the west strip free of
-  its M8 obstruction, so that the top's VSS straps overlap them there.
-- The top's grid: M5 and M6 every 2.7 um, M7 every 5.4 um, M8 2.0 um wide, M9 every 5.4 um,
-  dense M5 over every SRAM, and four bumps a rail over the always-on region.
-- RTL: the lane lock's match flags have a reset, and `trig_fec_cause` gives both conditions
-  whether or not each is enabled, as the interface states.
-- The bench: the `resets` checker takes TRIGGER_ARM from the write's acceptance (all 40
-  seeds tried pass), the null dereference is gone, the power run holds `scan_en` at 0, and the
-  `uncorrectable` run checks the cause bits of a disabled condition.
-- The four-state reset check judges the control outputs, and `scan_out`, which the interface
-  defines in shift only, counts in the decoder-off check alone.
-- `make signoff`, and a flat drop check of the decoder rails (`flow/checks/ir_decoder_flat.tcl`).
+- The partition's slew, from 374.5 ps to 311.4 ps, by repairing 20% below the slew and load
+  limits as the top does (`runs/slew-and-clock-gate.rst`).
+- The top's scan-out output, from -3.0 ps to +33.8 ps, by driving the partition's clock pin
+  with an ICGx4 in place of an ICGx1. Its slew there fell from 319 ps to 85 ps, and setup
+  and hold across the boundary both gained.
+- The top's clock-pin slew, from 77.3 ps to 38.3 ps at TT, by moving leaf buffers that the
+  tree left at branch points to the centre of their registers.
+- The netlist simulations, flat timing and the clock check on the final netlists.
+- The flat drop check now rebuilds every strap over the partition's core. The one strap that
+  reaches into the partition's margin is left out and named, which can only raise the drop.
 
 Open, each listed in `signoff/pending`:
 
-- the partition's slew on `u_syndrome/_00982_`; its flow does not yet repair below the
-  limits as the top's does, and the ECO stage left 196 router violations in the syndrome
-  unit (`runs/eco-partition.rst`), so `make layout` leaves it out;
-- the top's scan-out output at -3.0 ps and one clock leaf at 77.3 ps, each for an ECO on the
-  routed top;
+- the top's slew on two nets at up to 334.2 ps, for an ECO on the routed top, whose first
+  attempt was stopped in detailed routing (`runs/slew-and-clock-gate.rst`);
+- four clamp outputs unknown after reset in the four-state netlist check, seen with the
+  partition's scan outputs through their clamps, whose chains end on registers without reset;
 - the always-on region's starting utilization, 54.5% against 53% within a point;
-- the netlist simulations, flat timing and clock check on runs 12 and 13;
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps.
 
 Weaknesses seen and not yet answered:
 
+- The routed worst slew in the partition stands 2.7% under the limit, though the flow aims
+  20% under it on its estimates.
+- The flow leaves `scan_en` free, so its setup repair keeps working on the partition clock
+  gate's `SE` pin, which no sign-off mode times, and an ECO that reroutes the scan-enable
+  net takes far longer in detailed routing.
 - The bench's view of TRIGGER_ARM allows a strobe anywhere between the arm write's
   acceptance and its response, so it cannot catch an arm applied a cycle late in that window.
 - `write_control` marks the trigger armed even when an AXI reset dropped its write. No run
@@ -118,7 +140,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 
 | `make signoff` | `make layout`, a whole `signoff run` of each level, then the netlist and layout checks and their failing cases |
 | `make netlist-checks`, `make netlist-checks-bad` | scan shift, combined final-netlist simulation and four-state checks, and their failing cases |
 | `make layout-checks`, `make layout-checks-bad` | flat timing, SLVT share, utilization, clock skew and insertion, IR per rail, flat drop of the decoder rails, and their failing cases |
-| `make rs_decoder-eco` | the ECO stage on the partition's routed database, not part of `make layout` |
+| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, not part of `make layout` |
 
 `make layout` takes about three hours on 8 threads, most of it in detailed routing, so the
 test command stops at global placement. Build products go to `build/`. The documents are
