@@ -12,6 +12,13 @@ foreach corner {slow fast} {
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# The flow leaves scan_en free, which gives the partition clock gate's SE pin a setup miss
+# that no sign-off mode times. Holding the test controls keeps repair off that tree.
+if {[info exists ::env(ECO_HOLD_TEST)] && [llength [get_ports -quiet scan_en]]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {

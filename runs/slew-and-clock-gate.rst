@@ -174,9 +174,19 @@ without an access point::
 The retry removed the wires of that pin's net, the scan-enable net, and routed again. Its
 first pass stood at 20% with 351 violations after 11 minutes on 4 threads, and the run was
 stopped, since it could not end in time for a sign-off run. As in the partition's ECO on
-run 12, the scan-enable net is the one that the retry reroutes. The next attempt should hold
-``scan_en`` by case analysis in the ECO's constraints, so that setup repair leaves that tree
-alone, and should route that net's pins before the rest.
+run 12, the scan-enable net is the one that the retry reroutes. A second attempt held ``scan_en`` and ``test_mode`` at 0 by case analysis
+(``ECO_HOLD_TEST``). The ECO then read setup at +31.4 ps and hold at +11.0 ps, as sign-off
+did, found no timing to repair, and routed 30 nets again after the same slew repair. The
+router still stopped twice on scan-enable pins that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin lane_data_q\[121\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_registers/unit_low\[0\]\[2\]$_SDFFCE_PN0P_/SE does not have access point
+
+Each retry removed a scan-enable net's wires, and the third route's first pass stood at 30%
+with 1,260 violations after 4 minutes on 14 threads when it was stopped for time. So the
+missing access points do not come from the timing repair. Pins of this kind lose their
+access in the ECO's session while the flow's router reached them, which points at a
+difference in the router's setup between the two sessions. That was not traced further.
 
 Worst paths per mode
 --------------------

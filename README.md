@@ -100,8 +100,9 @@ Closed in this pass:
 
 Open, each listed in `signoff/pending`:
 
-- the top's slew on two nets at up to 334.2 ps, for an ECO on the routed top, whose first
-  attempt was stopped in detailed routing (`runs/slew-and-clock-gate.rst`);
+- the top's slew on two nets at up to 334.2 ps, for an ECO on the routed top. Both attempts
+  were stopped in detailed routing, where the router lost access to scan-enable pins that
+  the ECO had not touched (`runs/slew-and-clock-gate.rst`);
 - four clamp outputs unknown after reset in the four-state netlist check, seen with the
   partition's scan outputs through their clamps, whose chains end on registers without reset;
 - the always-on region's starting utilization, 54.5% against 53% within a point;
@@ -140,7 +141,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 
 | `make signoff` | `make layout`, a whole `signoff run` of each level, then the netlist and layout checks and their failing cases |
 | `make netlist-checks`, `make netlist-checks-bad` | scan shift, combined final-netlist simulation and four-state checks, and their failing cases |
 | `make layout-checks`, `make layout-checks-bad` | flat timing, SLVT share, utilization, clock skew and insertion, IR per rail, flat drop of the decoder rails, and their failing cases |
-| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, not part of `make layout` |
+| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, not part of `make layout`; `ECO_HOLD_TEST=1` holds `scan_en` and `test_mode` at 0 while it repairs |
 
 `make layout` takes about three hours on 8 threads, most of it in detailed routing, so the
 test command stops at global placement. Build products go to `build/`. The documents are
