@@ -23,7 +23,8 @@ Figures of `rs_decoder` come from run 14 in `runs/runs.rst` and figures of `trig
 run 15. Both were built by the flow of commit 78f6163 from the frozen RTL. Run 14 was judged
 by a whole `signoff run` with the configuration of commit 78f6163. Run 15 was judged with
 the same configuration less the pending rows for `slack` and `clocks`, which commit ef18df4
-removes while it lists the electrical miss. The project's netlist and layout checks named below ran on runs 14 and 15.
+removes while it lists the electrical miss. The project's netlist and layout checks named below ran on runs 14 and 15 with the
+scripts of commit ef18df4.
 The bench, coverage and mutant figures come from those sign-off runs.
 
 ## Targets
