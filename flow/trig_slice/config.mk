@@ -45,5 +45,11 @@ export LEAF_PULL_UM = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# On run 15 timing repair left a 90 um partition-port net and a hold buffer's net at
+# 334 ps after routing, so the global-route stage ends with one more electrical repair,
+# 30% below the limits (flow/final_repair.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/final_repair.tcl
+export FINAL_REPAIR_MARGIN = 30
+
 # The partition's GDS is merged into the top's.
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rs_decoder/results/asap7/rs_decoder/base/6_final.gds
