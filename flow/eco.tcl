@@ -51,6 +51,12 @@ proc net_pins {block} {
 }
 set pins_before [net_pins $block]
 
+# masters of the placed cells before the edits
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # repair
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -89,7 +95,22 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Legalizing moved untouched cells up to 7.9 um on run 15. Cells that kept their master
+# are locked, so that only new and resized cells move and untouched nets keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # touched nets lose their wires
@@ -107,7 +128,9 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental
 
 # The router can stop on a pin without an access point on a net that the ECO did not
-# touch (DRT-1231). Such nets lose their wires too, and the route runs again.
+# touch (DRT-1231). It did so on run 15's routed database with no edit at all, so this
+# comes from routing a routed database, not from the edits. Such nets lose their wires
+# too, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} message]
