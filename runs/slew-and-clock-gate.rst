@@ -156,8 +156,8 @@ violation. Sign-off passed 28 checks and failed ``electrical``::
 
 The new slew misses are on two nets. An INVx1 (``_6810_``) drives the partition's
 ``bist_start`` pin 90 um away, and a hold buffer (``hold3270``, HB4xp67) drives a scan input
-and a lock-unit inverter 14 and 21 um apart. Both were under the flow's aim on placement and
-global-route estimates.
+and a lock-unit inverter 14 and 21 um apart. At global route both already
+stood above the flow's aim, after its timing repair (``runs/final-repair.rst``).
 
 ECO on the routed top (stopped)
 -------------------------------
@@ -218,5 +218,6 @@ and run 15 (``trig_slice``)::
    output_setup/capture/SS  0.033848 ns, u_dec/scan_out[0] to scan_out[4]
    hold/capture/FF          0.010966 ns, u_lane_front/lane[2].lock/previous_word[2]$_SDFFE_PN0P_/QN to u_lane_front/lane[2].lock/out_word[2]$_DFFE_PP_/D
 
-The ECO was not completed, so the top's four slew misses stand.
+The ECO was not completed, so the top's four slew misses stood until run 16
+(``runs/final-repair.rst``).
 The cause of the partition's setup loss from run 12 to run 14 was not traced.
