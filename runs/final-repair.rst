@@ -149,5 +149,20 @@ So the missing access point comes from routing a routed database in a new sessio
 from the edits. The script's retry, which takes that net's wires off and routes again,
 stays. The stage now also locks every cell that kept its master around legalization, so
 that only new and resized cells move. On run 15 that left the same displacement (12.2 um
-in total, 7.9 um at most), all of it on new and resized cells. A whole ECO route that ends
-was not run, so the ECO stage is still unproven on this design.
+in total, 7.9 um at most), all of it on new and resized cells.
+
+The stage then ran on run 16 (``make trig_slice-eco NUM_CORES=10 ECO_HOLD_TEST=1``). It
+read setup at +23.8 ps and hold at +9.6 ps, as sign-off did, resized one cell and added two
+buffers on two nets against its 20% aim, found no timing to repair, and routed four nets
+again. The router lost access points twice more::
+
+   [ERROR DRT-1231] Pin lane_data_q\[121\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_lane_front/lane\[2\].fifo.read_pointer\[3\]$_SDFFE_PP0P_/SI does not have access point
+
+The second came in the third iteration of the second route. Each retry took off the wires
+of the named pin's net. The third route's iterations read 1,767, 1,577 and 1,576
+violations, and it was stopped for time after 100 minutes in all. The ECO stage is
+therefore still unproven on this design. Its database and GDS do not replace run 16's.
+
+The partition was not rebuilt with the final repair, so its worst slew stays 2.7% under the
+limit (run 14).

@@ -115,8 +115,9 @@ Open without a sign-off item:
 
 - The ECO stage has not yet finished a route on this design. On run 15's routed database
   the router lost the access points of untouched scan-enable pins (DRT-1231) even with
-  every edit taken out, so the stage takes those nets' wires off and routes again
-  (`runs/final-repair.rst`).
+  every edit taken out, so the stage takes those nets' wires off and routes again. On run
+  16 it routed four nets again, lost two more pins' access points, and its third route
+  stood at 1,576 violations after three passes when it was stopped (`runs/final-repair.rst`).
 
 Weaknesses seen and not yet answered:
 
