@@ -12,7 +12,8 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 
 Both levels are signed off. `rs_decoder` run 14 gives SIGNOFF PASS with all 27 applicable
 checks, and `trig_slice` run 16 gives SIGNOFF PASS with all 29. The drop limits are met at
-both levels. Four of the project's own checks still fail and are listed below.
+both levels. Four items of the project's own checks still fail, and the ECO stage has not yet
+finished a route. Each is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 3dd4c87. At the freeze the die outline is 365.85 by 73.17 um,
 26,769 um2, derived at 53% starting utilization (specification, section "Floorplan"). The
@@ -109,15 +110,14 @@ Open, each listed in `signoff/pending`:
 - the always-on region's starting utilization, 54.5% against 53% within a point. The die
   is a 5:1 strip, so a larger always-on region means a taller die and a new partition
   outline, and both levels are built again;
-- clock skew and insertion against the project's own readings of 44.4 ps and 270 ps.
-
-Open without a sign-off item:
-
-- The ECO stage has not yet finished a route on this design. On run 15's routed database
-  the router lost the access points of untouched scan-enable pins (DRT-1231) even with
-  every edit taken out, so the stage takes those nets' wires off and routes again. On run
-  16 it routed four nets again, lost two more pins' access points, and its third route
-  stood at 1,576 violations after three passes when it was stopped (`runs/final-repair.rst`).
+- clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
+  186.5 ps and 491.3 ps through both levels at SS;
+- the ECO stage, which has not yet finished a route on this design. On run 15's routed
+  database the router lost the access points of untouched scan-enable pins (DRT-1231) even
+  with every edit taken out, so the stage takes those nets' wires off and routes again. On
+  run 16 it routed four nets again, lost two more pins' access points, and its third route
+  stood at 1,576 violations after three passes when it was stopped
+  (`runs/final-repair.rst`).
 
 Weaknesses seen and not yet answered:
 
