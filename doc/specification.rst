@@ -428,10 +428,13 @@ eight macros and the partition's is 7,320 um2 with its two. At 53% the top is 36
 73.17 um (271 rows, 5:1), and the partition 208.12 by 69.88 um from the core's south edge to
 the band. The derivation is kept beside the flow settings.
 
-The RTL is frozen. At the freeze the die outline is 365.85 by 73.17 um, an area of
-26,769 um2, derived above at 53%. The frozen content starts at 54.5% in the always-on region
-and 53.2% in the partition. After the
-freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen. Its always-on content is 6,194 um2 with the eight macros, which needs
+11,687 um2 at 53%, while the 365.85 um strip leaves it 11,356 um2. The top's floorplan
+therefore lengthens the strip in steps of 5.4 um, the pitch of the M7 and M9 straps, so that
+the partition keeps its place on the top's grid. One step gives the die outline at the
+freeze, 371.25 by 73.17 um, an area of 27,164 um2, with the always-on region starting at
+52.7% and the partition, whose outline is unchanged, at 53.2%. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 Signals use M1 to M7 at both levels. Power uses M8 and M9 over the standard-cell rails on M1
 and M2.
@@ -459,7 +462,7 @@ free of its M8 obstruction. The partition's M8 pins reach the top's M9 straps ov
 partition, which carry ``VDD_DEC`` and ``VSS`` and are the top's ``VDD_DEC`` pin.
 
 Bumps of 16 um sit on a 45 um grid in two rows, centred on the die's height at 14.1 and
-59.1 um. The 365.85 um strip takes eight columns. Of the plans with eight columns, the one
+59.1 um. The 371.25 um strip takes eight columns. Of the plans with eight columns, the one
 used puts four over the always-on region, which draws about 60% of the power, with every pad
 2 um clear of the partition's west edge, and lies nearest the die's centre. Each rail draws
 only on the bumps over its own region. ``VDD_AON`` and ``VSS`` alternate over the always-on

@@ -224,7 +224,9 @@ proc check {} {
   # outline
   if {$design eq "trig_slice"} {
     set aspect [expr {double([$die dx]) / [$die dy]}]
-    result [expr {abs($aspect - [setting STRIP_ASPECT]) < 0.05}] [format "outline %.3f by %.3f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+    # The strip is lengthened by up to one 5.4 um step where the always-on content needs it.
+    set longest [expr {[setting STRIP_ASPECT] + 5.4 / [um [$die dy]] + 0.01}]
+    result [expr {$aspect > [setting STRIP_ASPECT] - 0.01 && $aspect < $longest}] [format "outline %.3f by %.3f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
   }
   set band [setting EAST_BAND_UM]
   set height [setting DIE_HEIGHT_UM]

@@ -39,7 +39,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 # 7,320 um2, so the regions need 11,420 and 13,810 um2 of core at 53%. For a top die of
 # height H the partition is 13,810 / (H - 5.45) + 2.16 wide, and a 5:1 strip leaves
 # about 11,490 um2 to the always-on region, band included, at H = 73.17 um, a die of
-# 365.85 by 73.17 um with a partition of 206.17 by 69.88 um.
+# 365.85 by 73.17 um with a partition of 206.17 by 69.88 um. The frozen RTL's always-on
+# content is 6,194 um2, which needs 11,687 um2 at 53% where the strip gives 11,356, so the
+# top's floorplan lengthens the strip by one 5.4 um step to 371.25 um.
 export CORE_MARGIN_UM = 1.08
 export DIE_HEIGHT_UM = 73.17
 export EAST_BAND_UM = 1.08

@@ -19,16 +19,16 @@ trig_slice,bench_codeword_cycles,55
 trig_slice,bench_latency_cycles,100
 trig_slice,bench_workload_from_ns,1382.6
 trig_slice,bench_workload_to_ns,16203.3
-trig_slice,cell_area_um2,4010.83
-trig_slice,core_area_um2,25902.3
-trig_slice,die_area_um2,26769.2
+trig_slice,cell_area_um2,4030.8
+trig_slice,core_area_um2,26285.8
+trig_slice,die_area_um2,27164.4
 trig_slice,excepted_endpoints,8
 trig_slice,exceptions,11
-trig_slice,hold_slack_ns,0.00956
+trig_slice,hold_slack_ns,0.005557
 trig_slice,max_delays_ns,10.8889
 trig_slice,period_ns,0.888889
-trig_slice,power_mw,104.276
-trig_slice,setup_slack_ns,0.023764
+trig_slice,power_mw,104.291
+trig_slice,setup_slack_ns,0.019545
 trig_slice,synth_cells,25417
 trig_slice,timed_endpoints,38247
-trig_slice,wire_length_um,174330
+trig_slice,wire_length_um,175729
