@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 16 give sign-off's figures on the extracted
+ideal clocks and placement parasitics. Runs 9 to 17 give sign-off's figures on the extracted
 layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -196,6 +196,17 @@ layout (setup at SS, hold at FF).
      - 0
      - 4,011
      - final-repair
+   * - 17
+     - 8af7e39
+     - trig_slice
+     - GDS
+     - 19.5
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 4,031
+     - always-on-utilization
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.
