@@ -177,6 +177,74 @@ proc serpentine {cells column_width} {
   return $ordered
 }
 
+# The reset port's net and every net that buffers, inverters or the registers of a reset
+# pipeline drive from it.
+proc reset_nets {port} {
+  set nets [list [port_net $port]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pipeline [expr {[regexp {^(SDFH|DFFHQN)} $master] && [[$iterm getMTerm] getName] eq "D"}]
+      if {![$iterm isInputSignal] || !([regexp {^(BUF|INV|HB)} $master] || $pipeline)} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A register that the reset clears, seen as a reset net on the gate that drives its D pin
+# or on one of that gate's own drivers.
+proc reset_register {inst resets} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set inputs {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            if {[$input getNet] in $resets} {
+              return 1
+            }
+            lappend inputs [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $inputs
+  }
+  return 0
+}
+
+# The chain ends on the last register that the reset clears, so that its scan output is
+# known from reset on in functional mode. A register's kind does not tell: a synchronous
+# clear may be a datapath start rather than the reset.
+proc end_on_reset {chain} {
+  if {![info exists ::env(SCAN_RESET)]} {
+    return $chain
+  }
+  set resets [reset_nets $::env(SCAN_RESET)]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {[reset_register $inst $resets]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan: no register in the chain is cleared by $::env(SCAN_RESET)"
+}
+
 # stitch the chains
 # SCAN_CHAINS lists clock:index pairs. The registers of each clock are split by
 # position into its chains, each in serpentine order from scan_in[index] to
@@ -219,7 +287,7 @@ proc stitch_scan_chains {} {
     foreach index $indices {
       set part [lrange $by_x $start [expr {$start + $length - 1}]]
       incr start $length
-      set chain [serpentine $part [expr {10 * $units}]]
+      set chain [end_on_reset [serpentine $part [expr {10 * $units}]]]
       set previous [port_net "scan_in\[$index\]"]
       foreach inst $chain {
         connect_pin $inst SI $previous
@@ -232,7 +300,7 @@ proc stitch_scan_chains {} {
         remove_dead_driver $old
       }
       $out connect $previous
-      puts "scan: chain $index on $clock, [llength $chain] registers"
+      puts "scan: chain $index on $clock, [llength $chain] registers, ending on [[lindex $chain end] getName]"
     }
   }
 }

@@ -11,7 +11,10 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # scan
+# Each chain ends on a register that rst_n clears, since the chain's end drives a scan
+# output of the top through its clamp, which must be known after reset.
 export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
+export SCAN_RESET = rst_n
 
 # repair
 # Routed wires at SS left one net of the syndrome unit, an inverter with 66 loads, at
