@@ -25,7 +25,8 @@ run 17. Run 14 was built by the flow of commit 78f6163 and run 17 by that of com
 both from the frozen RTL. Run 14 was judged by a whole `signoff run` with the configuration
 of commit 78f6163, and run 17 with that of commit 8af7e39. The project's netlist and layout
 checks named below ran on runs 14 and 17 with the scripts of commit 8af7e39. The bench,
-coverage and mutant figures come from those sign-off runs.
+coverage and mutant figures come from those sign-off runs. The flow's later change to the
+partition's chain ends (commit bede7e4) is in no routed run yet.
 
 ## Targets
 
@@ -113,8 +114,13 @@ Open, each listed in `signoff/pending`:
 
 - four clamp outputs unknown after reset in the four-state netlist check, seen with the
   partition's scan outputs through their clamps, whose chains end on registers without reset.
-  Ending each chain on a register with a synchronous reset needs a change to the stitching
-  script and a rebuild of both levels;
+  The register's kind does not tell: chain 3 ends on `u_kes/theta[310]`, a register with a
+  synchronous clear, but that clear is the solver's `start`, not the reset. Since commit
+  bede7e4 the stitching script ends each partition chain on a register that `rst_n` clears,
+  found through the reset's buffers, inverters and pipeline registers. The partition placed
+  by that flow, simulated with run 17's top, passes the check with all 150 clamp outputs
+  known (`runs/chain-ends.rst`). Runs 14 and 17 predate it, and closing the item takes a
+  rebuild of both levels;
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
   183.4 ps and 491.7 ps through both levels at SS;
 - the ECO stage, which has not yet finished a route on this design. On run 15's routed
