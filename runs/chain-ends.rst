@@ -52,6 +52,7 @@ Its placed netlist, simulated with run 17's final top netlist, passes the check:
      - 3,485 of 3,485
 
 The floorplan check passed on the placed partition and still failed on its bad case, and
-``signoff --early`` passed its four checks. The routed partition and the top were not
-rebuilt, so the signed-off layouts keep the old chain ends and the item stays open. The
-scan shift simulation has not run on the new chain order.
+``signoff --early`` passed its four checks. The scan shift simulation passed through all
+eight chains with the placed partition and run 17's top, decoder on and off. The routed
+partition and the top were not rebuilt, so the signed-off layouts keep the old chain ends
+and the item stays open.
