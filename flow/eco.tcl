@@ -127,34 +127,5 @@ dict for {name places} [net_pins $block] {
 puts "eco: $touched nets routed again"
 global_route -end_incremental
 
-# The router can stop on a pin without an access point on a net that the ECO did not
-# touch (DRT-1231). It did so on run 15's routed database with no edit at all, so this
-# comes from routing a routed database, not from the edits. Such nets lose their wires
-# too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [$net getName] routed again for $pin"
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+# The route runs in sessions of its own (flow/eco_route.tcl), from this database.
 write_db $::env(OUT_ODB)
-write_sdc $::env(OUT_SDC)

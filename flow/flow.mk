@@ -53,21 +53,27 @@ rs_decoder-final trig_slice-final: %-final:
 	$(call orfs,$*) finish
 
 # ECO on the routed database, written as the flow variant eco, whose final report and
-# GDS come from the stock steps
+# GDS come from the stock steps. The edits and their global route come first, then a
+# detailed route of the whole level in a session of its own.
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 rs_decoder-eco trig_slice-eco: %-eco:
 	$(call orfs,$*) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/$*/slow_libs.txt
 	$(call orfs,$*) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/$*/fast_libs.txt
 	$(call orfs,$*) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p' > $(FLOW_BUILD)/$*/fill_cells.txt
+	rm -rf $(call eco_results,$*) $(FLOW_BUILD)/$*/reports/asap7/$*/eco
 	mkdir -p $(call eco_results,$*) $(FLOW_BUILD)/$*/reports/asap7/$*/eco
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLOW_LIBS_FILE=$(FLOW_BUILD)/$*/slow_libs.txt FAST_LIBS_FILE=$(FLOW_BUILD)/$*/fast_libs.txt \
-	  FILL_CELLS="$$(cat $(FLOW_BUILD)/$*/fill_cells.txt)" DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  ODB=$(call results,$*)/6_final.odb SPEF=$(call results,$*)/6_final.spef \
 	  FLOW_SCRIPTS=$(FLOW_ROOT)/flow SDC=$(FLOW_ROOT)/flow/$*.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  REPORTS=$(FLOW_BUILD)/$*/reports/asap7/$*/eco \
-	  OUT_ODB=$(call eco_results,$*)/6_1_fill.odb OUT_SDC=$(call eco_results,$*)/6_1_fill.sdc \
+	  OUT_ODB=$(call eco_results,$*)/5_eco_grt.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco.tcl
+	cp $(call results,$*)/6_final.sdc $(call eco_results,$*)/6_1_fill.sdc
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="$$(cat $(FLOW_BUILD)/$*/fill_cells.txt)" \
+	  ODB=$(call eco_results,$*)/5_eco_grt.odb OUT_ODB=$(call eco_results,$*)/6_1_fill.odb \
+	  REPORTS=$(FLOW_BUILD)/$*/reports/asap7/$*/eco \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco_route.tcl
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # Both levels to GDS: the partition, its views from the routed database, then the top.
