@@ -207,6 +207,20 @@ layout (setup at SS, hold at FF).
      - 0
      - 4,031
      - always-on-utilization
+   * - 18
+     - 8188c5d
+     - trig_slice
+     - ECO
+     - 17.3
+     - not read
+     - 5.6
+     - not run
+     - 0
+     - 4,031
+     - eco-route
+
+Run 18 is the ECO stage on run 17. Its figures come from the ECO's own timing session, not
+from sign-off, and it left 46 pins over the slew limit.
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.

@@ -12,8 +12,8 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 
 Both levels are signed off. `rs_decoder` run 14 gives SIGNOFF PASS with all 27 applicable
 checks, and `trig_slice` run 17 gives SIGNOFF PASS with all 29. The drop limits are met at
-both levels. Three items of the project's own checks still fail, each listed below and in
-`signoff/pending`.
+both levels. Three items of the project's own checks still fail, and the ECO stage leaves
+slew misses after its route. Each is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 3dd4c87. At the freeze the die outline is 371.25 by 73.17 um,
 27,164 um2, derived at 53% starting utilization (specification, section "Floorplan"). The
@@ -123,12 +123,11 @@ Open, each listed in `signoff/pending`:
   rebuild of both levels;
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
   183.4 ps and 491.7 ps through both levels at SS;
-- the ECO stage, which has not yet finished a route on this design. On run 15's routed
-  database the router lost the access points of untouched scan-enable pins (DRT-1231) even
-  with every edit taken out, so the stage takes those nets' wires off and routes again. On
-  run 16 it routed four nets again, lost two more pins' access points, and its third route
-  stood at 1,576 violations after three passes when it was stopped
-  (`runs/final-repair.rst`).
+- the ECO stage. Routing a routed database in place lost pin access points (DRT-1231) on
+  untouched nets, in a session of its own too, so the stage now routes the whole level
+  again on its kept guides. On run 17 that route ended with no violation after 119 minutes,
+  but it raised 46 input pins in `u_transcoder` to up to 345.2 ps against the 320 ps slew
+  limit, which the stage does not check after routing (`runs/eco-route.rst`).
 
 Weaknesses seen and not yet answered:
 
@@ -137,8 +136,7 @@ Weaknesses seen and not yet answered:
 - The routed worst slew in the partition stands 2.7% under the limit. Its flow does not
   have the top's last slew repair at global route, since run 14 passes.
 - The flow leaves `scan_en` free, so its setup repair keeps working on the partition clock
-  gate's `SE` pin, which no sign-off mode times, and an ECO that reroutes the scan-enable
-  net takes far longer in detailed routing.
+  gate's `SE` pin, which no sign-off mode times.
 - The bench's view of TRIGGER_ARM allows a strobe anywhere between the arm write's
   acceptance and its response, so it cannot catch an arm applied a cycle late in that window.
 - `write_control` marks the trigger armed even when an AXI reset dropped its write. No run
@@ -165,7 +163,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 
 | `make signoff` | `make layout`, a whole `signoff run` of each level, then the netlist and layout checks and their failing cases |
 | `make netlist-checks`, `make netlist-checks-bad` | scan shift, combined final-netlist simulation and four-state checks, and their failing cases |
 | `make layout-checks`, `make layout-checks-bad` | flat timing, SLVT share, utilization, clock skew and insertion, IR per rail, flat drop of the decoder rails, and their failing cases |
-| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, not part of `make layout`; `ECO_HOLD_TEST=1` holds `scan_en` and `test_mode` at 0 while it repairs |
+| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, not part of `make layout`: repair, legalization of the new and resized cells, incremental global route, then a detailed route of the whole level on the kept guides in a session of its own; `ECO_HOLD_TEST=1` holds `scan_en` and `test_mode` at 0 while it repairs |
 
 `make layout` takes about three hours on 8 threads, most of it in detailed routing, so the
 test command stops at global placement. Build products go to `build/`. The documents are
