@@ -123,4 +123,4 @@ clocks. The clock check still fails, with the top's ``clk`` at 80.0 ps of skew a
 of insertion at SS, against 68.5 ps and 373.3 ps on run 16.
 
 The four-state reset check still fails on the partition's scan outputs, since the partition
-was not rebuilt.
+was not rebuilt. The ECO stage ran on this database (``runs/eco-route.rst``).
