@@ -122,12 +122,13 @@ Open, each listed in `signoff/pending`:
   known (`runs/chain-ends.rst`). Runs 14 and 17 predate it, and closing the item takes a
   rebuild of both levels;
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
-  183.4 ps and 491.7 ps through both levels at SS;
+  183.4 ps and 491.7 ps through both levels at SS, and a skew of 88.5 ps through both levels
+  and 48.2 ps on the top's `clk` at FF (`flow/checks/clocks.tcl`, run 17 with run 14);
 - the ECO stage. Routing a routed database in place lost pin access points (DRT-1231) on
   untouched nets, in a session of its own too, so the stage now routes the whole level
-  again on its kept guides. On run 17 that route ended with no violation after 119 minutes,
-  but it raised 46 input pins in `u_transcoder` to up to 345.2 ps against the 320 ps slew
-  limit, which the stage does not check after routing (`runs/eco-route.rst`).
+  again on its kept guides (commit 8188c5d). On run 17 that route ended with no violation
+  after 119 minutes, but it raised 46 input pins in `u_transcoder` to up to 345.2 ps against
+  the 320 ps slew limit, which the stage does not check after routing (`runs/eco-route.rst`).
 
 Weaknesses seen and not yet answered:
 
