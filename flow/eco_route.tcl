@@ -4,6 +4,24 @@
 # pin (DRT-1231) on runs 15 and 16, in a session of its own too.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# An ECO that changed no net leaves every wire in place, and the level is not routed again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted == 0} {
+  puts "eco route: no net lost its wires, the route is kept"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(OUT_ODB)
+  exit
+}
+puts "eco route: $unrouted nets without wires"
+
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -20,7 +20,7 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
 .PHONY: layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
-.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco
+.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -75,6 +75,20 @@ rs_decoder-eco trig_slice-eco: %-eco:
 	  REPORTS=$(FLOW_BUILD)/$*/reports/asap7/$*/eco \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco_route.tcl
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk $*-eco-check
+
+# The routed and extracted ECO result is held to the limits that its repair aimed at.
+# ECO_RESULTS names another ECO result to check.
+ECO_RESULTS ?=
+rs_decoder-eco-check trig_slice-eco-check: %-eco-check:
+	$(call orfs,$*) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/$*/slow_libs.txt
+	$(call orfs,$*) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/$*/fast_libs.txt
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIBS_FILE=$(FLOW_BUILD)/$*/slow_libs.txt FAST_LIBS_FILE=$(FLOW_BUILD)/$*/fast_libs.txt \
+	  ODB=$(or $(ECO_RESULTS),$(call eco_results,$*))/6_final.odb \
+	  SPEF=$(or $(ECO_RESULTS),$(call eco_results,$*))/6_final.spef \
+	  SDC=$(FLOW_ROOT)/flow/$*.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco_check.tcl
 
 # Both levels to GDS: the partition, its views from the routed database, then the top.
 # The partition's ECO is left out, because on run 12 it left 196 router violations in the
