@@ -97,7 +97,46 @@ flow's extraction at both corners and the test controls at 0::
 
 The stage now finishes its route, but routing the whole level again raised slews in
 ``u_transcoder`` above the limit, where run 17's own route had kept every pin under 264.2 ps.
-The stage repairs before it routes and checks no slew after the route, so it let them
-through. It needs an electrical check and repair on the new routing before it can replace a
-signed-off database. Run 17's database stands, and no sign-off ran on the ECO's result. The
-nets behind the 46 pins were not traced.
+The stage repaired before it routed and checked no slew after the route, so it let them
+through. Run 17's database stands, and no sign-off ran on the ECO's result.
+
+The 46 pins
+-----------
+
+All 46 pins are loads of one net, ``u_transcoder/net2509``, which a ``BUFx10`` drives into
+133 loads and 100 fF. The new route keeps the net's wire capacitance (15.8 fF against
+16.3 fF) and its summed resistance (9.6 kOhm against 10.1 kOhm), but its tree runs in
+another order, and the wire delay to the far loads rose from 67 ps to 103 ps::
+
+   run 17  u_transcoder/place2514/Y  slew 114.6   u_transcoder/_5552_/A  slew 219.3  wire 67.3
+   ECO     u_transcoder/place2514/Y  slew 104.7   u_transcoder/_5552_/A  slew 315.5  wire 103.2
+
+A repair before the route cannot see such a change. The stage therefore now ends with a
+gate, ``flow/eco_check.tcl``, which reads the routed and extracted result at both corners as
+the repair reads it and fails on any setup or hold miss and any slew or load violation.
+Fanout is left to sign-off, since OpenSTA's fanout count crashed on this design. The gate
+failed on run 17's ECO result and passed on run 17::
+
+   eco check: setup 17.3 ps, hold 5.6 ps, slew violations 46, load violations 0
+   Error: eco_check.tcl, 40 eco check: the routed result misses its limits
+   eco check: setup 17.8 ps, hold 5.6 ps, slew violations 0, load violations 0
+
+An ECO that changes no net now keeps the route and only places the fill cells again.
+
+Routing in place once more
+--------------------------
+
+A fresh session on run 17's ECO database routed in place with the four changed nets
+unrouted. It lost the access point of another scan flop's enable pin, half-way through its
+first pass::
+
+   [ERROR DRT-1231] Pin u_transcoder/plain\[10\]$_DFF_P_/SE does not have access point
+
+A second fresh session took that pin's net off too and passed the point, but its first
+pass ended with 693 violations, and its second still had 629 at 70% after 45 minutes. It
+was stopped there to free the machine for the rebuild of both levels. Routing in place
+therefore costs about as much as the route of the whole level on this design.
+
+The stage still cannot mend a miss that its own route raises. A second round on the
+routed result would repair from the extracted parasitics and route the level again, about
+two more hours. The item stays in the pending list.
