@@ -90,6 +90,74 @@ foreach inst [$block getInsts] {
     incr number
   }
 }
+# loads of wide nets split by position
+# On run 19 repair_design gave an 86-load net of the syndrome unit a buffer beside its
+# driver, which left every load on one net, and the routed slew rose from 330 ps to 381 ps.
+# A net with more than ECO_GROUP loads and a routed slew above 80% of the limit therefore
+# has its loads halved along the longer side of their box until each group holds at most
+# ECO_GROUP, and each group gets its own buffer at its centre.
+set group_size 24
+if {[info exists ::env(ECO_GROUP)]} {
+  set group_size $::env(ECO_GROUP)
+}
+set slew_limit 320.0
+
+proc split_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= $group_size + 1} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $pin $x $y]
+  }
+  if {$worst > 0.8 * $slew_limit} {
+    lappend wide_nets [list [$net getName] $worst $loads]
+  }
+}
+
+set split 0
+foreach entry $wide_nets {
+  lassign $entry name worst loads
+  set groups [split_groups $loads $group_size]
+  foreach group $groups {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $units}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $units}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco_split_$split -net_name eco_split_$split
+    incr split
+  }
+  puts [format "eco: %s, %d loads at up to %.1f ps, split into %d groups" $name [llength $loads] $worst [llength $groups]]
+}
+
 # Routed slews at SS came out up to 15 ps above what the flow's repair aimed at, so the
 # ECO repairs 20% below the limits as well.
 repair_design -slew_margin 20 -cap_margin 20
