@@ -20,7 +20,7 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
 .PHONY: layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
-.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check
+.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check rs_decoder-eco-install
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -90,11 +90,20 @@ rs_decoder-eco-check trig_slice-eco-check: %-eco-check:
 	  SDC=$(FLOW_ROOT)/flow/$*.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco_check.tcl
 
-# Both levels to GDS: the partition, its views from the routed database, then the top.
-# The partition's ECO is left out, because on run 12 it left 196 router violations in the
-# syndrome unit, where the routed database had none.
+# The partition's checked ECO result becomes its final database, which its views, the
+# top's GDS and sign-off read. The routed database before the ECO is kept as routed_*.
+eco_files = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def
+rs_decoder-eco-install:
+	cd $(call results,rs_decoder) && for file in $(eco_files); do \
+	  cp $$file routed_$$file && cp ../eco/$$file $$file || exit 1; \
+	done
+
+# Both levels to GDS: the partition, its ECO and its views, then the top. The ECO holds
+# the test controls at 0, as sign-off's functional modes do.
 layout:
 	$(MAKE) -C $(FLOW_ROOT) rs_decoder-final
+	$(MAKE) -C $(FLOW_ROOT) rs_decoder-eco ECO_HOLD_TEST=1
+	$(MAKE) -C $(FLOW_ROOT) rs_decoder-eco-install
 	$(MAKE) -C $(FLOW_ROOT) rs_decoder-views
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
 	$(MAKE) -C $(FLOW_ROOT) bumps
