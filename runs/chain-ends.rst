@@ -53,6 +53,35 @@ Its placed netlist, simulated with run 17's final top netlist, passes the check:
 
 The floorplan check passed on the placed partition and still failed on its bad case, and
 ``signoff --early`` passed its four checks. The scan shift simulation passed through all
-eight chains with the placed partition and run 17's top, decoder on and off. The routed
-partition and the top were not rebuilt, so the signed-off layouts keep the old chain ends
-and the item stays open.
+eight chains with the placed partition and run 17's top, decoder on and off.
+
+Routed levels
+-------------
+
+Run 19 built the partition with the new stitching to GDS, from the same synthesized netlist,
+and gave the same chain ends as the placed run. Run 20 built the top from run 19's views.
+The four-state check passed on both final netlists::
+
+   pass  netlist: control outputs known after reset: every control output port known in all 1703 cycles
+   pass  netlist: isolation registers known after reset: 6 signals known in every cycle
+   pass  netlist: clamp outputs known after reset: 150 signals known in every cycle
+
+The scan shift simulation passed through all eight chains of the final netlists, decoder on
+and off. The chain trace found every scan register of both levels on a chain and no chain
+ending on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs 14 and 17
+     - runs 19 and 20
+   * - clamp outputs unknown after reset
+     - 4 of 150
+     - 0 of 150
+   * - scan registers on a chain, both levels
+     - 7,849 of 7,849
+     - 7,849 of 7,849
+
+Run 19's own sign-off then failed on one net's slew, which the record "Partition slew after
+the rebuild, and split loads in the ECO" follows.

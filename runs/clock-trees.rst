@@ -72,3 +72,33 @@ its mean arrival from 213.3 ps to 362.2 ps against 364.9 ps on ``clk`` at the sl
      - not reached
      - 5,412, stopped at -85.4 ps
      - 1,382, worst +11.9 ps
+
+Faster clock buffers
+--------------------
+
+The project's clock check still fails on skew and insertion delay. The tree step of run 19
+was run once more on its placed database with the SLVT twins of the two clock buffers
+(``CTS_BUF_LIST``), and both trees were read with placement parasitics at the slow corner
+(``flow/checks/clocks.tcl --partition-spef estimate``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ``clk``, slow corner
+     - LVT buffers (run 19)
+     - SLVT buffers
+   * - skew (ps)
+     - 69.6
+     - 68.6
+   * - mean insertion (ps)
+     - 363.8
+     - 322.1
+   * - least insertion (ps)
+     - 346.7
+     - 311.0
+
+The faster cells take 42 ps off a tree of six buffer levels but leave its spread, and
+neither figure comes near the 44.4 ps and 270 ps that the check holds. The 115 ps that the
+partition's clock port spends in the constraint's driving cell, into 27 fF, count into its
+insertion figure alone. The trees need another structure, which no run has tried, so the
+flow keeps the LVT buffers.

@@ -139,4 +139,7 @@ therefore costs about as much as the route of the whole level on this design.
 
 The stage still cannot mend a miss that its own route raises. A second round on the
 routed result would repair from the extracted parasitics and route the level again, about
-two more hours. The item stays in the pending list.
+two more hours at the top. The stage later gained a split of wide nets before its repair,
+and on the partition it then closed run 19's last slew misses and passed sign-off (record
+"Partition slew after the rebuild, and split loads in the ECO"). The top's stage has not run
+with the split.

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17 give sign-off's figures on the extracted
-layout (setup at SS, hold at FF).
+ideal clocks and placement parasitics. Runs 9 to 17, 19 and 20 give sign-off's figures on
+the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +219,55 @@ layout (setup at SS, hold at FF).
      - 4,031
      - eco-route
 
-Run 18 is the ECO stage on run 17. Its figures come from the ECO's own timing session, not
-from sign-off, and it left 46 pins over the slew limit.
+   * - 19
+     - bede7e4
+     - rs_decoder
+     - GDS
+     - 54.3
+     - 0
+     - 12.8
+     - 0
+     - 0
+     - 6,863
+     - chain-ends, wide-net-split
+   * - 20
+     - bede7e4
+     - trig_slice
+     - GDS
+     - 11.5
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 4,009
+     - chain-ends
+   * - 21
+     - 6040feb
+     - rs_decoder
+     - ECO
+     - 16.6
+     - not read
+     - 10.8
+     - not run
+     - 0
+     - not read
+     - wide-net-split
+   * - 22
+     - 9888ed9
+     - rs_decoder
+     - ECO
+     - 45.3
+     - 0
+     - 12.7
+     - not run
+     - 0
+     - 6,866
+     - wide-net-split
+Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
+figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
+pins over the slew limit and run 21 left 25. Run 22 passed its gate and was installed as the
+partition's final database, and its row gives sign-off's figures. Run 20's row gives its
+sign-off with run 22's views.
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.
