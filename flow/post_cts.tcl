@@ -1,7 +1,7 @@
 # SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own beside its clock pins, fed one level above the
-# nearest register leaf whose tree starts, through buffers alone, at the SRAM's old clock
-# net. Its clock then arrives with the registers' without loading their leaf.
+# Each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf
+# buffer whose tree starts, through buffers alone, at the SRAM's old clock net. Its
+# clock then arrives with the registers' without loading their leaf.
 source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 set block [ord::get_db_block]
 set sram_pins {}
@@ -14,35 +14,6 @@ dict for {key iterms} $sram_pins {
   lassign [split $key |] sram_name root_name
   own_leaf [$block findInst $sram_name] $iterms $root_name $count
   incr count
-}
-
-# root buffer at each clock port
-# The ports sit at a corner of each level, up to 150 um of wire from the tree's root.
-# Driven straight from the port, that wire took 80 ps and gave the root buffers a
-# 170 ps edge at SS. A BUFx24 beside the port now drives it. Partition clock gates stay
-# on the port's own net below, ahead of this buffer.
-foreach port_name {clk axi_clk} {
-  set port [$block findBTerm $port_name]
-  if {$port eq "NULL"} {
-    continue
-  }
-  set port_box [[lindex [$port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 3000)}]
-  set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
-  set port_net [$port getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkbuf_port_$port_name]
-  set net [odb::dbNet_create $block clknet_port_$port_name]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: clkbuf_port_$port_name beside $port_name"
 }
 
 # partition clock gates onto the clock port's net
@@ -104,90 +75,6 @@ if {[info exists ::env(LEAF_PULL_UM)]} {
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
-
-# clock gates and SRAM leaves balanced against the free tree
-# The tree builder balances gated branches coarsely. On the top's placement of run 20 the
-# registers behind each gate arrived together, but the gates' means spread from 29 ps
-# before to 18 ps after the mean of their clock's free tree. A gate or SRAM leaf buffer
-# whose sinks arrive more than CLOCK_GATE_BALANCE_PS early gets a buffer ahead of its
-# clock input, and one as late is fed one level higher, a few rounds at most. One step
-# moves a branch by about 30 ps at SS, so a tolerance under 15 ps makes it oscillate.
-if {[info exists ::env(CLOCK_GATE_BALANCE_PS)]} {
-  set tolerance $::env(CLOCK_GATE_BALANCE_PS)
-  set units [$block getDbUnitsPerMicron]
-  for {set round 0} {$round < 4} {incr round} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
-      dict set arrivals [string map {\\ ""} [get_full_name $pin]] [list $clock [get_property $pin arrival_max_rise]]
-    }
-    set groups {}
-    foreach inst [$block getInsts] {
-      foreach clock_pin [clock_pins $inst] {
-        set name "[string map {\\ ""} [$inst getName]]/[[$clock_pin getMTerm] getName]"
-        if {![dict exists $arrivals $name]} {
-          continue
-        }
-        lassign [dict get $arrivals $name] clock arrival
-        set root [tree_driver [$clock_pin getNet]]
-        set leaf [net_driver [$clock_pin getNet]]
-        if {$leaf ne "" && [string match clkbuf_sram_* [$leaf getName]]} {
-          set root $leaf
-        } elseif {$root eq "" || ![string match ICG* [[$root getMaster] getName]]} {
-          set root free
-        }
-        dict lappend groups [list $clock $root] $arrival
-      }
-    }
-    set targets {}
-    dict for {key latencies} $groups {
-      lassign $key clock root
-      if {$root eq "free"} {
-        dict set targets $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      }
-    }
-    set changed 0
-    set gates 0
-    dict for {key latencies} $groups {
-      lassign $key clock gate
-      if {$gate eq "free" || ![dict exists $targets $clock]} {
-        continue
-      }
-      incr gates
-      set target [dict get $targets $clock]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      set gate_clock [lindex [clock_input $gate] 0]
-      set feed [$gate_clock getNet]
-      if {$mean < $target - $tolerance} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clkbuf_gate_${round}_$changed]
-        set net [odb::dbNet_create $block clknet_gate_${round}_$changed]
-        $net setSigType CLOCK
-        $gate_clock disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $gate_clock connect $net
-        lassign [$gate getLocation] x y
-        $buffer setLocation [expr {$x - 2 * $units}] $y
-        $buffer setPlacementStatus PLACED
-        incr changed
-      } elseif {$mean > $target + $tolerance} {
-        set driver [net_driver $feed]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-          continue
-        }
-        $gate_clock disconnect
-        $gate_clock connect [[$driver findITerm A] getNet]
-        incr changed
-      }
-    }
-    set means [join [lmap {clock mean} $targets {format "%s %.1f ps" $clock $mean}] ", "]
-    puts "post_cts: free tree means $means, $changed of $gates gates and SRAM leaves moved"
-    if {!$changed} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-}
 
 # axi_clk against clk
 # The tree builder balances each clock alone. The crossings between the two clocks are

@@ -39,10 +39,6 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/trig_slice/pdn_join.tcl
 # tree is built (flow/post_cts.tcl).
 export LEAF_PULL_UM = 10
 
-# The top's clock gates and SRAM leaves are balanced to within 16 ps of their clock's
-# free tree (flow/post_cts.tcl).
-export CLOCK_GATE_BALANCE_PS = 16
-
 # repair
 # Routed wires at SS left two port and hold-buffer nets at 367 ps against the 320 ps
 # limit, so repair aims 20% below the limits.
