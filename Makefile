@@ -1,7 +1,7 @@
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all test ci signoff model-test solver-check decoder-check units-check bench function xsim-rtl netlist-checks netlist-checks-bad layout-checks layout-checks-bad
+.PHONY: all test ci signoff pictures model-test solver-check decoder-check units-check bench function xsim-rtl netlist-checks netlist-checks-bad layout-checks layout-checks-bad
 
 all: place
 
@@ -79,6 +79,12 @@ signoff: layout
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) layout-checks-bad || status=1; \
 	exit $$status
+
+# pictures of both routed levels for the documents, scaled from the flow's final reports
+# The partition's picture comes from its ECO, whose result is its final database.
+pictures:
+	convert build/flow/rs_decoder/reports/asap7/rs_decoder/eco/final_all.webp.png -resize 1600x doc/images/rs_decoder_routed.png
+	convert build/flow/trig_slice/reports/asap7/trig_slice/base/final_all.webp.png -resize 1600x doc/images/trig_slice_routed.png
 
 -include flow/flow.mk
 

@@ -76,10 +76,10 @@ its mean arrival from 213.3 ps to 362.2 ps against 364.9 ps on ``clk`` at the sl
 Faster clock buffers
 --------------------
 
-The project's clock check still fails on skew and insertion delay. The tree step of run 19
-was run once more on its placed database with the SLVT twins of the two clock buffers
-(``CTS_BUF_LIST``), and both trees were read with placement parasitics at the slow corner
-(``flow/checks/clocks.tcl --partition-spef estimate``).
+The project's clock check still failed on skew and insertion delay after run 19. The tree
+step of run 19 was run once more on its placed database with the SLVT twins of the two
+clock buffers (``CTS_BUF_LIST``), and both trees were read with placement parasitics at the
+slow corner (``flow/checks/clocks.tcl --partition-spef estimate``).
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,247 @@ was run once more on its placed database with the SLVT twins of the two clock bu
      - 346.7
      - 311.0
 
-The faster cells take 42 ps off a tree of six buffer levels but leave its spread, and
-neither figure comes near the 44.4 ps and 270 ps that the check holds. The 115 ps that the
-partition's clock port spends in the constraint's driving cell, into 27 fF, count into its
-insertion figure alone. The trees need another structure, which no run has tried, so the
-flow keeps the LVT buffers.
+The faster cells took 42 ps off a tree of six buffer levels but left its spread.
+
+Where the skew and the insertion delay go
+-----------------------------------------
+
+The clock paths of run 22 at SS show three causes. The partition's clock port sits at its
+north-west corner, and the tree's two root buffers stand 110 um and 150 um away. Driven
+from the port, that wire took 80 to 89 ps and gave the root buffers a 170 ps edge, so that
+the first of them took 50 ps instead of 30::
+
+     2   20.5  168.8   79.3   79.3 ^ clk (in)
+     2    2.7   21.4   50.2  129.5 ^ clkbuf_0_clk/Y (BUFx8_ASAP7_75t_L)
+
+The SRAMs came last. Each SRAM's leaf buffer was fed from the input net of the nearest
+register leaf and stood at that leaf, away from the macro's clock pins, so it added its own
+delay to a full tree and then drove 52 fF through a long wire::
+
+     9   14.3   31.9   36.9  286.3 ^ clkbuf_5_8__f_clk_regs/Y (BUFx8_ASAP7_75t_L)
+     2   52.3   97.8   56.9  343.2 ^ clkbuf_sram_0/Y (BUFx8_ASAP7_75t_L)
+                93.8   28.7  371.8 ^ u_delay_buffer.memory_high/macro/rclk (fakeregfile_128x64)
+
+Without the SRAMs the partition's registers spread over 39.1 ps at the tree step, and the
+SRAMs' four pins made it 69.6 ps. At the top the registers behind each clock gate arrived
+within a few picoseconds of each other, but the 47 gate groups of ``clk`` lay from 30 ps
+before to 18 ps after the mean of the free tree.
+
+Commit d8b48ec answered them with three changes to the tree step. A ``BUFx24`` beside
+each clock port drove the root wire, with the partition's clock gate at the top still on
+the port's own net ahead of it. Each SRAM's leaf buffer, a ``BUFx12``, stood beside the
+macro's clock pins and was fed one level above the nearest register leaf, so that its own
+delay took the place of the leaf's. At the top, every clock gate and SRAM leaf whose sinks
+arrived more than 16 ps from the mean of their clock's free tree got a ``BUFx2`` ahead of
+its clock input when early, or was fed one level higher when late. One such step moves a
+branch by about 30 ps at SS, and a tolerance of 10 ps made the gates swing to and fro for
+four rounds and left 68.5 ps of skew. With 16 ps the step settled in three rounds. The
+clock buffers were SLVT.
+
+Larger leaf clusters were tried once. With 30 sinks a leaf the partition's tree had 153
+buffers instead of 479 and one level less, but its mean insertion fell only 5 ps and its
+registers' spread grew from 39.1 to 53.5 ps, so the builder's clusters were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step, placement parasitics, SS
+     - skew (ps)
+     - latest sink (ps)
+     - mean (ps)
+   * - partition, run 19 flow
+     - 69.6
+     - 416.4
+     - 363.8
+   * - partition, port buffer and SRAM leaves
+     - 39.1
+     - 352.2
+     - 330.9
+   * - partition, the same and 30 sinks a leaf
+     - 60.7
+     - 357.1
+     - 325.4
+   * - partition, port buffer, SRAM leaves, SLVT
+     - 36.8
+     - 311.5
+     - 288.5
+   * - top ``clk``, run 20 flow
+     - 91.6
+     - 435.8
+     - 368.7
+   * - top ``clk``, port buffer, SRAM leaves, SLVT
+     - 48.7
+     - 317.6
+     - 298.0
+   * - top ``clk``, the same and gates balanced
+     - 32.4
+     - 317.6
+     - 299.8
+   * - top ``axi_clk``, run 20 flow
+     - 29.3
+     - 391.9
+     - 372.0
+   * - top ``axi_clk``, the same and gates balanced
+     - 21.2
+     - 300.1
+     - 285.6
+
+The partition's figures come from run 19's placement and the top's from run 20's. The
+partition's tree was built for run 23 without the gate step, since its skew already lay
+within the check's reading.
+
+Routed trees, runs 23 to 25
+---------------------------
+
+Runs 23 to 25 took both levels through routing and sign-off with these trees (commit
+d8b48ec). Run 23 is the partition and run 24 its ECO, which split seven wide nets, passed
+its gate with 15.4 ps of setup, 12.4 ps of hold and no slew or load miss, and was installed
+as the partition's final database. To save time, run 25 built the top from the views of
+run 23, before the ECO, which is not the order of ``make layout``, and its sign-off read the
+views and GDS of run 24. The clock check read both levels with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock check (ps)
+     - runs 22 and 20
+     - runs 24 and 25
+   * - partition ``clk`` skew, SS
+     - 59.8
+     - 34.8
+   * - partition ``clk`` insertion, SS
+     - 350.1
+     - 263.4
+   * - top ``clk`` skew, SS
+     - 72.2
+     - 45.5
+   * - top ``clk`` insertion, SS
+     - 393.2
+     - 311.2
+   * - top ``axi_clk`` skew, SS
+     - 28.6
+     - 15.8
+   * - top ``axi_clk`` insertion, SS
+     - 385.6
+     - 293.0
+   * - both levels skew, SS
+     - 173.1
+     - 49.9
+   * - both levels insertion, SS
+     - 494.0
+     - 315.6
+   * - top ``clk`` skew, FF
+     - 50.6
+     - 28.4
+   * - both levels skew, FF
+     - 84.5
+     - 32.0
+   * - both levels insertion, FF
+     - 271.5
+     - 202.5
+
+Against the readings of 44.4 ps and 270 ps, five figures still fail, all at SS: the top's
+``clk`` skew by 1.1 ps, the skew through both levels, and the insertion of the top's two
+clocks and through both levels. Every figure at FF passes. After routing, the top's free
+tree arrived 28 ps earlier than at the tree step, and two gate groups in ``u_lane_front``
+ended 33 ps after its mean, so the gate step's tolerance of 16 ps, set at the tree step, no
+longer held them.
+
+Sign-off of run 24 passed with all 27 checks: setup +15.4 ps at the enable of a clock gate
+in ``u_kes``, hold +12.4 ps at FF, worst slew 261.6 ps, 42.7 mW, and a drop of 0.39% on
+``VDD_DEC`` and 0.35% on ``VSS``. Sign-off of run 25 failed on two items::
+
+   fail lef/rs_decoder: 14 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   fail drop/VDD_AON: 1.9313 % (at most 1.9), 13.5 mV at clkbuf_sram_5 (121.608, 70.47)
+
+The first comes from the order of the runs. The abstract's obstructions of run 23 start
+0.949 um above the partition's lower edge and those of run 24 at 0.877 um, and the top was
+placed and routed against the first. The only difference found in the partition's bottom
+row is four ``FILLER_ASAP7_75t_L`` cells that the ECO's fill placed there, which was not
+traced further. ``make layout`` writes the views after the ECO, so a top built in that order
+does not meet it.
+
+The second is a design result. The top's ``VDD_AON`` drop rose from 1.73% on run 20 to
+1.93%, and its worst point is the new leaf buffer of a deskew SRAM, which now stands beside
+the macro's clock pins, 2.7 um from the die's north edge. The top's power rose from
+104.1 mW to 105.7 mW with the SLVT clock buffers. How much of the rise is local to the leaf
+buffers was not measured. The remedies at hand are smaller or LVT leaf buffers for the
+SRAMs, set back from the edge, and LVT clock buffers at the top.
+
+Everything else passed. Run 25's setup rose from +11.5 ps to +55.7 ps, still at the write
+data of a deskew SRAM, and its hold at FF stands at +10.3 ps. Flat timing gives +15.3 ps of
+setup at SS and +10.3 ps of hold at FF in every functional mode. The scan shift, final-netlist,
+four-state and decoder-off checks passed on the final netlists. SLVT is 16.3% at the top,
+28.0% in the partition and 23.6% together. The failing cases of the project's checks were
+not run on runs 24 and 25.
+
+Since the top's drop limit is a locked target and the clock figures are the project's own
+readings, the flow went back to the trees of runs 22 and 20 (commit 5be2de6), which stay
+the signed-off hand-off. The designed trees stay in commit d8b48ec for the next attempt,
+which needs the SRAM leaf buffers answered at the top and the top built after the
+partition's ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - run 22
+     - run 24
+     - run 20
+     - run 25
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - FAIL, macros and ir
+   * - setup at SS (ps)
+     - 45.3
+     - 15.4
+     - 11.5
+     - 55.7
+   * - hold at FF (ps)
+     - 12.7
+     - 12.4
+     - 10.5
+     - 10.3
+   * - worst slew (ps)
+     - 268.2
+     - 261.6
+     - 290.6
+     - 271.5
+   * - power (mW)
+     - 42.0
+     - 42.7
+     - 104.1
+     - 105.7
+   * - drop, worst rail
+     - 0.34% ``VDD_DEC``
+     - 0.39% ``VDD_DEC``
+     - 1.82% ``VSS``
+     - 1.93% ``VDD_AON``
+
+Sign-off's worst paths per mode, run 24::
+
+   setup/func/SS            0.015352 ns, u_kes/busy$_SDFF_PN0_/QN to u_kes/_45514_/ENA
+   output_setup/func/SS     0.18787 ns, evt_count[4]$_SDFF_PP0_/QN to evt_count[4]
+   hold/func/FF             0.012426 ns, u_chien_forney/forney[5].invert.high_q[0]$_DFF_P_/QN to u_chien_forney/locator_term[14]$_DFFE_PP_/SI
+   setup/shift/SS           5.6008 ns, rst_n to evt_count[0]$_SDFF_PP0_/D
+   hold/shift/FF            0.012426 ns, u_chien_forney/forney[5].invert.high_q[0]$_DFF_P_/QN to u_chien_forney/locator_term[14]$_DFFE_PP_/SI
+   setup/capture/SS         0.015352 ns, u_kes/busy$_SDFF_PN0_/QN to u_kes/_45514_/ENA
+   hold/capture/FF          0.012426 ns, u_chien_forney/forney[5].invert.high_q[0]$_DFF_P_/QN to u_chien_forney/locator_term[14]$_DFFE_PP_/SI
+
+and run 25::
+
+   setup/dec_on/SS          0.055742 ns, u_bist.u_deskew_engine.element[1]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/wdata_in[1]
+   output_setup/dec_on/SS   0.10974 ns, u_isolation.isolation_hold_clamp$_DFF_P_/QN to scan_out[6]
+   hold/dec_on/FF           0.010281 ns, u_lane_front/lane[3].fifo.read_pointer[4]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/raddr_in[3]
+   setup/dec_off/SS         0.055742 ns, u_bist.u_deskew_engine.element[1]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/wdata_in[1]
+   hold/dec_off/FF          0.010281 ns, u_lane_front/lane[3].fifo.read_pointer[4]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/raddr_in[3]
+   setup/shift/SS           5.6443 ns, axi_aresetn to u_registers/axi_wready$_SDFF_PP0_/D
+   hold/shift/FF            0.010281 ns, u_lane_front/lane[3].fifo.read_pointer[4]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/raddr_in[3]
+   setup/capture/SS         0.055742 ns, u_bist.u_deskew_engine.element[1]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/wdata_in[1]
+   hold/capture/FF          0.010281 ns, u_lane_front/lane[3].fifo.read_pointer[4]$_SDFFE_PP0P_/QN to u_lane_front/lane[3].fifo.fifo_memory/macro/raddr_in[3]
+
+Not checked: the gate step's tolerance was tried at 10 ps and 16 ps only, on placement
+parasitics. The top of run 25 was not rebuilt in ``make layout``'s order, and no run has
+tried the SRAM leaf buffers as LVT or away from the edge.

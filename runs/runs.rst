@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19 and 20 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24 and 25 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -263,11 +263,51 @@ the extracted layout (setup at SS, hold at FF).
      - 0
      - 6,866
      - wide-net-split
+   * - 23
+     - d8b48ec
+     - rs_decoder
+     - GDS
+     - 18.3
+     - not read
+     - 12.5
+     - 0
+     - 0
+     - not read
+     - clock-trees
+   * - 24
+     - d8b48ec
+     - rs_decoder
+     - ECO
+     - 15.4
+     - 0
+     - 12.4
+     - not run
+     - 0
+     - 6,836
+     - clock-trees
+   * - 25
+     - d8b48ec
+     - trig_slice
+     - GDS
+     - 55.7
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 3,966
+     - clock-trees
+
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
 pins over the slew limit and run 21 left 25. Run 22 passed its gate and was installed as the
 partition's final database, and its row gives sign-off's figures. Run 20's row gives its
 sign-off with run 22's views.
+
+Runs 23 to 25 tried designed clock trees (commit d8b48ec, ``runs/clock-trees.rst``). Run 23's
+figures come from the ECO's reading before its edits, and run 24 is the ECO stage on run 23.
+Run 25 was built from run 23's views and signed off with run 24's, and failed sign-off on the
+partition's abstract and on the ``VDD_AON`` drop, 1.93% against 1.9%. The flow then went back
+to the trees of runs 22 and 20, which remain the signed-off pair.
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.

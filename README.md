@@ -27,7 +27,10 @@ database by commit 17f0c96. Run 20 built the top with the flow of commit bede7e4
 19's views, and its sign-off read run 22's views and GDS. Both levels were judged by a whole
 `signoff run` with the configuration of commit 17f0c96, which is unchanged since commit
 8af7e39. The project's netlist and layout checks ran on runs 22 and 20 with the scripts of
-commit 17f0c96. The bench, coverage and mutant figures come from those sign-off runs.
+commit 17f0c96. The bench, coverage and mutant figures come from those sign-off runs. Runs
+23 to 25 tried other clock trees and are described under "Closed and open". The flow is back
+at the trees of runs 22 and 20 (commit 5be2de6), so these figures describe what the
+repository builds.
 
 ## Targets
 
@@ -118,10 +121,19 @@ Closed earlier, in runs 14 to 17:
 Open, each listed in `signoff/pending`:
 
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
-  173.1 ps of skew and 494.0 ps of insertion through both levels at SS, and a
-  skew of 84.5 ps through both levels and 50.6 ps on the top's `clk` at FF (`flow/checks/clocks.tcl`). SLVT clock buffers took 42 ps off the partition's mean
-  insertion and 1 ps off its skew at its tree step, so the trees need another structure
-  (`runs/clock-trees.rst`).
+  173.1 ps of skew and 494.0 ps of insertion through both levels at SS, and a skew of
+  84.5 ps through both levels and 50.6 ps on the top's `clk` at FF
+  (`flow/checks/clocks.tcl`).
+
+Designed clock trees were tried in runs 23 to 25 (commit d8b48ec): a `BUFx24` beside each
+clock port, SRAM leaf buffers beside their clock pins one level higher, SLVT clock buffers
+and, at the top, clock gates balanced against the free tree. Skew through both levels fell
+from 173.1 ps to 49.9 ps and insertion from 494.0 ps to 315.6 ps at SS, and every figure at
+FF passed. The partition passed sign-off with 34.8 ps of skew and 263.4 ps of insertion.
+The top failed sign-off on its `VDD_AON` drop, 1.93% against 1.9%, at a new SRAM leaf buffer
+by the north edge, and on the partition's abstract, since it was built before the
+partition's ECO to save time. The flow went back to the signed-off trees (commit 5be2de6),
+and the next attempt needs the SRAM leaf buffers answered at the top (`runs/clock-trees.rst`).
 
 Weaknesses seen and not yet answered:
 
@@ -150,7 +162,8 @@ Weaknesses seen and not yet answered:
 ## Use
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 3.11, tclsh.
+ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 3.11, tclsh,
+and ImageMagick for `make pictures`.
 
 | command | what it does |
 |---|---|
@@ -160,6 +173,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 
 | `make signoff` | `make layout`, a whole `signoff run` of each level, then the netlist and layout checks and their failing cases |
 | `make netlist-checks`, `make netlist-checks-bad` | scan shift, combined final-netlist simulation and four-state checks, and their failing cases |
 | `make layout-checks`, `make layout-checks-bad` | flat timing, SLVT share, utilization, clock skew and insertion, IR per rail, flat drop of the decoder rails, and their failing cases |
+| `make pictures` | the routed pictures in `doc/images`, scaled from the flow's final reports |
 | `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database: wide nets split by position, repair, legalization of the new and resized cells, incremental global route, a detailed route of the whole level on the kept guides in a session of its own, and a gate on the routed result; `ECO_HOLD_TEST=1` holds `scan_en` and `test_mode` at 0; `make rs_decoder-eco-install` makes the partition's result its final database |
 
 `make layout` takes about four hours on 8 to 11 threads, most of it in detailed routing, so
