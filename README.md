@@ -88,9 +88,8 @@ TNS is 0 in every mode and corner.
 | clock skew and insertion against 44.4 ps and 270 ps | fails, 173.1 ps and 494.0 ps through both levels at SS |
 
 The failing cases of the scan, final-netlist, decoder-off and layout checks
-(`make netlist-checks-bad`, `make layout-checks-bad`) last ran on runs 14 and 17 with the
-same scripts and rejected each of them. They were not run again on runs 22 and 20. The ECO
-gate failed on run 18's and run 21's results and passed on run 22's. The reset check's
+(`make netlist-checks-bad`, `make layout-checks-bad`) ran on runs 22 and 20 and rejected
+each of them. The ECO gate failed on run 18's and run 21's results and passed on run 22's. The reset check's
 failing cases run on the RTL in the test command.
 
 ## Closed and open
