@@ -119,10 +119,11 @@ Closed earlier, in runs 14 to 17:
 
 Open, each listed in `signoff/pending`:
 
-- clock skew and insertion against the project's own readings of 44.4 ps and 270 ps, with
-  173.1 ps of skew and 494.0 ps of insertion through both levels at SS, and a skew of
-  84.5 ps through both levels and 50.6 ps on the top's `clk` at FF
-  (`flow/checks/clocks.tcl`).
+- clock skew and insertion against the project's own readings of 44.4 ps and 270 ps
+  (`flow/checks/clocks.tcl`). At SS the partition's `clk` has 59.8 ps of skew and 350.1 ps
+  of insertion, the top's `clk` 72.2 ps and 393.2 ps, `axi_clk` 385.6 ps of insertion, and
+  both levels together 173.1 ps and 494.0 ps. At FF the top's `clk` has 50.6 ps of skew,
+  and both levels together 84.5 ps of skew and 271.5 ps of insertion.
 
 Designed clock trees were tried in runs 23 to 25 (commit d8b48ec): a `BUFx24` beside each
 clock port, SRAM leaf buffers beside their clock pins one level higher, SLVT clock buffers
