@@ -67,6 +67,8 @@ rs_decoder-eco trig_slice-eco: %-eco:
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  ODB=$(call results,$*)/6_final.odb SPEF=$(call results,$*)/6_final.spef \
 	  FLOW_SCRIPTS=$(FLOW_ROOT)/flow SDC=$(FLOW_ROOT)/flow/$*.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  SRAM_LEAF_BUFFER=$$($(call orfs,$*) print-SRAM_LEAF_BUFFER | sed -n 's/^SRAM_LEAF_BUFFER: //p') \
+	  SRAM_LEAF_EDGE_UM=$$($(call orfs,$*) print-SRAM_LEAF_EDGE_UM | sed -n 's/^SRAM_LEAF_EDGE_UM: //p') \
 	  OUT_ODB=$(call eco_results,$*)/5_eco_grt.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco.tcl
 	cp $(call results,$*)/6_final.sdc $(call eco_results,$*)/6_1_fill.sdc

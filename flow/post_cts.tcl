@@ -1,7 +1,7 @@
 # SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf
-# buffer whose tree starts, through buffers alone, at the SRAM's old clock net. Its
-# clock then arrives with the registers' without loading their leaf.
+# Each SRAM gets a leaf buffer of its own beside its clock pins, fed one level above the
+# nearest register leaf whose tree starts, through buffers alone, at the SRAM's old clock
+# net. Its clock then arrives with the registers' without loading their leaf.
 source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 set block [ord::get_db_block]
 set sram_pins {}
@@ -14,6 +14,35 @@ dict for {key iterms} $sram_pins {
   lassign [split $key |] sram_name root_name
   own_leaf [$block findInst $sram_name] $iterms $root_name $count
   incr count
+}
+
+# root buffer at each clock port
+# The ports sit at a corner of each level, up to 150 um of wire from the tree's root.
+# Driven straight from the port, that wire took 80 ps and gave the root buffers a
+# 170 ps edge at SS. A BUFx24 beside the port now drives it. Partition clock gates stay
+# on the port's own net below, ahead of this buffer.
+foreach port_name {clk axi_clk} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    continue
+  }
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 3000)}]
+  set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkbuf_port_$port_name]
+  set net [odb::dbNet_create $block clknet_port_$port_name]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: clkbuf_port_$port_name beside $port_name"
 }
 
 # partition clock gates onto the clock port's net
@@ -75,6 +104,183 @@ if {[info exists ::env(LEAF_PULL_UM)]} {
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# sink arrivals at SS, grouped by clock and by the clock gate or SRAM leaf above them
+# A register under no clock gate belongs to its clock's free tree.
+proc clock_groups {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict set arrivals [string map {\\ ""} [get_full_name $pin]] [list $clock [get_property $pin arrival_max_rise]]
+  }
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach clock_pin [clock_pins $inst] {
+      set name "[string map {\\ ""} [$inst getName]]/[[$clock_pin getMTerm] getName]"
+      if {![dict exists $arrivals $name]} {
+        continue
+      }
+      lassign [dict get $arrivals $name] clock arrival
+      set root [tree_driver [$clock_pin getNet]]
+      set leaf [net_driver [$clock_pin getNet]]
+      if {$leaf ne "" && [string match clkbuf_sram_* [$leaf getName]]} {
+        set root $leaf
+      } elseif {$root eq "" || ![string match ICG* [[$root getMaster] getName]]} {
+        set root free
+      }
+      dict lappend groups [list $clock $root] $arrival
+    }
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# a buffer ahead of one clock input, placed beside it
+proc buffer_ahead {input master name} {
+  set block [ord::get_db_block]
+  set feed [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [[$input getInst] getLocation] x y
+  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# the top's tree against the partition's
+# The partition's clock gate stays on the clk port's own net, ahead of the port buffer,
+# and still the partition's registers centred about 15 ps after the top's free tree on
+# run 25. Buffers ahead of the port buffer delay the top's own tree until its mean lies
+# within PARTITION_BALANCE_PS of the centre of the partition's registers, which is the
+# partition pin's arrival plus PARTITION_CLOCK_CENTRE_PS. Late arrivals carry the SDC's
+# 5% late derate, so both are divided by 1.05 to give the midpoints that the clock check
+# reads.
+if {[info exists ::env(PARTITION_CLOCK_CENTRE_PS)]} {
+  set partition [get_cells -filter "ref_name == rs_decoder"]
+  if {[llength $partition] != 1} {
+    error "post_cts: [llength $partition] partition instances, one expected"
+  }
+  set partition_pin [get_pins -of_objects $partition -filter "name == clk"]
+  for {set added 0} {$added < 4} {incr added} {
+    set free [expr {[mean [dict get [clock_groups] {clk free}]] / 1.05}]
+    set centre [expr {[get_property $partition_pin arrival_max_rise] / 1.05 + $::env(PARTITION_CLOCK_CENTRE_PS)}]
+    puts [format "post_cts: partition centre %.1f ps, top free tree %.1f ps" $centre $free]
+    if {$centre - $free <= $::env(PARTITION_BALANCE_PS)} {
+      break
+    }
+    buffer_ahead [[$block findInst clkbuf_port_clk] findITerm A] BUFx4_ASAP7_75t_SL partition_$added
+    estimate_parasitics -placement
+  }
+}
+
+# clock gates and SRAM leaves balanced against the free tree
+# The tree builder balances gated branches coarsely. On the top's placement of run 20 the
+# registers behind each gate arrived together, but the gates' means spread from 29 ps
+# before to 18 ps after the mean of their clock's free tree. A gate or SRAM leaf buffer
+# whose sinks arrive more than CLOCK_GATE_EARLY_PS early gets a buffer ahead of its
+# clock input, and one more than CLOCK_GATE_LATE_PS late is fed one level higher, a few
+# rounds at most. A step moves a branch by about 30 ps at SS, a buffer's delay when fed
+# higher, and is taken only where it brings the branch nearer the free tree. Without
+# that rule a third of the 120 gates of the top swung to and fro in every round.
+# Placement parasitics put four u_lane_front gates of run 25 14 ps late, and routing
+# left them 37 ps late. Global routing saw them 25 to 33 ps late, so each round reads
+# arrivals from a global route. Routed gates still came 0 to 13 ps later against the
+# free tree than that estimate, 5 ps on average, so the window leans early.
+# A second full global route in one session routes over the first, so the rounds after
+# the first reroute only the nets that the moves changed.
+if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
+  global_route -allow_congestion
+  set undo {}
+  set last_spread ""
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -global_routing
+    set groups [clock_groups]
+    set targets {}
+    dict for {key latencies} $groups {
+      lassign $key clock root
+      if {$root eq "free"} {
+        dict set targets $clock [mean $latencies]
+      }
+    }
+    set moves {}
+    set gates 0
+    set offsets {0}
+    dict for {key latencies} $groups {
+      lassign $key clock gate
+      if {$gate eq "free" || ![dict exists $targets $clock]} {
+        continue
+      }
+      incr gates
+      set offset [expr {[mean $latencies] - [dict get $targets $clock]}]
+      lappend offsets $offset
+      set gate_clock [lindex [clock_input $gate] 0]
+      if {$offset < -$::env(CLOCK_GATE_EARLY_PS) && abs($offset + 30) < abs($offset)} {
+        lappend moves [list delay $gate_clock]
+      } elseif {$offset > $::env(CLOCK_GATE_LATE_PS)} {
+        set driver [net_driver [$gate_clock getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+        set step [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {abs($offset - $step) < abs($offset)} {
+          lappend moves [list higher $gate_clock]
+        }
+      }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
+    set means [join [lmap {clock mean} $targets {format "%s %.1f ps" $clock $mean}] ", "]
+    puts [format "post_cts: free tree means %s, gates and SRAM leaves %.1f to %.1f ps from them" \
+      $means [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+    # A move loads the net above, so a round can leave the gates wider apart than
+    # before. Such a round is taken back, and the step ends.
+    global_route -start_incremental
+    if {$last_spread ne "" && $spread >= $last_spread} {
+      foreach action [lreverse $undo] {
+        lassign $action kind gate_clock old_net buffer net
+        $gate_clock disconnect
+        $gate_clock connect $old_net
+        if {$kind eq "delay"} {
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+        }
+      }
+      global_route -end_incremental
+      puts "post_cts: [llength $undo] moves of the last round taken back"
+      break
+    }
+    set last_spread $spread
+    set undo {}
+    foreach move $moves {
+      lassign $move kind gate_clock
+      set old_net [$gate_clock getNet]
+      if {$kind eq "delay"} {
+        set name gate_${round}_[llength $undo]
+        buffer_ahead $gate_clock BUFx2_ASAP7_75t_SL $name
+        lappend undo [list delay $gate_clock $old_net [$block findInst clkbuf_$name] [$block findNet clknet_$name]]
+      } else {
+        set driver [net_driver $old_net]
+        $gate_clock disconnect
+        $gate_clock connect [[$driver findITerm A] getNet]
+        lappend undo [list higher $gate_clock $old_net]
+      }
+    }
+    global_route -end_incremental
+    puts "post_cts: [llength $moves] of $gates moved"
+    if {![llength $moves]} {
+      break
+    }
+  }
+  grt::clear_route_guides
+  estimate_parasitics -placement
+}
 
 # axi_clk against clk
 # The tree builder balances each clock alone. The crossings between the two clocks are

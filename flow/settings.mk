@@ -77,7 +77,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT clock buffers took 35 to 42 ps off the partition's insertion delay at the tree
+# step of run 19's placement (runs/clock-trees.rst).
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+
+# Each SRAM's own leaf buffer (flow/sram_clock.tcl), and how far it stays inside the
+# core's north and south edges.
+export SRAM_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
+export SRAM_LEAF_EDGE_UM = 0
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

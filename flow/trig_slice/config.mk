@@ -39,6 +39,23 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/trig_slice/pdn_join.tcl
 # tree is built (flow/post_cts.tcl).
 export LEAF_PULL_UM = 10
 
+# The deskew SRAMs' leaf buffers drive two macro clock pins each from 8 um channels by
+# the north edge, where the grid feeds the rails worst. A BUFx12 there took VDD_AON to
+# 1.93% on run 25, so the top uses a BUFx6f held 8 um inside the core.
+export SRAM_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+export SRAM_LEAF_EDGE_UM = 8
+
+# The top's clock gates and SRAM leaves are balanced to between 18 ps before and 12 ps
+# after their clock's free tree (flow/post_cts.tcl).
+export CLOCK_GATE_EARLY_PS = 18
+export CLOCK_GATE_LATE_PS = 12
+
+# The top's tree is delayed until it centres on the partition's registers. Their
+# arrivals behind the partition's clock pin ran from 228.6 to 263.4 ps at SS in the
+# clock check of run 24, so their centre lies 246 ps after the pin.
+export PARTITION_CLOCK_CENTRE_PS = 246
+export PARTITION_BALANCE_PS = 0
+
 # repair
 # Routed wires at SS left two port and hold-buffer nets at 367 ps against the 320 ps
 # limit, so repair aims 20% below the limits.
