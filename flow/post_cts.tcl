@@ -138,6 +138,20 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# whether a clock buffer drives clock gates and SRAM leaves alone
+proc drives_gates_only {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {![string match ICG* [[$load getMaster] getName]] && ![string match clkbuf_sram_* [$load getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # a buffer ahead of one clock input, placed beside it
 proc buffer_ahead {input master name} {
   set block [ord::get_db_block]
@@ -154,48 +168,22 @@ proc buffer_ahead {input master name} {
   $buffer setPlacementStatus PLACED
 }
 
-# the top's tree against the partition's
-# The partition's clock gate stays on the clk port's own net, ahead of the port buffer,
-# and still the partition's registers centred about 15 ps after the top's free tree on
-# run 25. Buffers ahead of the port buffer delay the top's own tree until its mean lies
-# within PARTITION_BALANCE_PS of the centre of the partition's registers, which is the
-# partition pin's arrival plus PARTITION_CLOCK_CENTRE_PS. Late arrivals carry the SDC's
-# 5% late derate, so both are divided by 1.05 to give the midpoints that the clock check
-# reads.
-if {[info exists ::env(PARTITION_CLOCK_CENTRE_PS)]} {
-  set partition [get_cells -filter "ref_name == rs_decoder"]
-  if {[llength $partition] != 1} {
-    error "post_cts: [llength $partition] partition instances, one expected"
-  }
-  set partition_pin [get_pins -of_objects $partition -filter "name == clk"]
-  for {set added 0} {$added < 4} {incr added} {
-    set free [expr {[mean [dict get [clock_groups] {clk free}]] / 1.05}]
-    set centre [expr {[get_property $partition_pin arrival_max_rise] / 1.05 + $::env(PARTITION_CLOCK_CENTRE_PS)}]
-    puts [format "post_cts: partition centre %.1f ps, top free tree %.1f ps" $centre $free]
-    if {$centre - $free <= $::env(PARTITION_BALANCE_PS)} {
-      break
-    }
-    buffer_ahead [[$block findInst clkbuf_port_clk] findITerm A] BUFx4_ASAP7_75t_SL partition_$added
-    estimate_parasitics -placement
-  }
-}
-
 # clock gates and SRAM leaves balanced against the free tree
 # The tree builder balances gated branches coarsely. On the top's placement of run 20 the
 # registers behind each gate arrived together, but the gates' means spread from 29 ps
 # before to 18 ps after the mean of their clock's free tree. A gate or SRAM leaf buffer
-# whose sinks arrive more than CLOCK_GATE_EARLY_PS early gets a buffer ahead of its
-# clock input, and one more than CLOCK_GATE_LATE_PS late is fed one level higher, a few
-# rounds at most. A step moves a branch by about 30 ps at SS, a buffer's delay when fed
-# higher, and is taken only where it brings the branch nearer the free tree. Without
-# that rule a third of the 120 gates of the top swung to and fro in every round.
+# whose sinks arrive more than CLOCK_GATE_EARLY_PS early gets a buffer ahead of its clock
+# input, where that brings it nearer. One more than CLOCK_GATE_LATE_PS late has the buffer
+# that feeds it upsized a step, where that buffer feeds only gates and SRAM leaves.
+# Feeding a late gate one level higher, as run 25 did, loaded the net above, made its
+# other gates late in turn, and on run 26 left 27 gates over 23 ps late.
 # Placement parasitics put four u_lane_front gates of run 25 14 ps late, and routing
 # left them 37 ps late. Global routing saw them 25 to 33 ps late, so each round reads
-# arrivals from a global route. Routed gates still came 0 to 13 ps later against the
-# free tree than that estimate, 5 ps on average, so the window leans early.
-# A second full global route in one session routes over the first, so the rounds after
-# the first reroute only the nets that the moves changed.
+# arrivals from a global route, and the rounds after the first reroute only the nets
+# that changed, since a second full route in one session routes over the first.
+# A round that leaves the gates wider apart than before is taken back, and the step ends.
 if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
+  set sizes {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   global_route -allow_congestion
   set undo {}
   set last_spread ""
@@ -225,12 +213,12 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
         lappend moves [list delay $gate_clock]
       } elseif {$offset > $::env(CLOCK_GATE_LATE_PS)} {
         set driver [net_driver [$gate_clock getNet]]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
           continue
         }
-        set step [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-        if {abs($offset - $step) < abs($offset)} {
-          lappend moves [list higher $gate_clock]
+        set size [lsearch $sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && [drives_gates_only $driver] && $size < [llength $sizes] - 1 && [lsearch -exact [lmap move $moves {lindex $move 1}] $driver] < 0} {
+          lappend moves [list upsize $driver [lindex $sizes [expr {$size + 1}]]]
         }
       }
     }
@@ -239,18 +227,18 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
     puts [format "post_cts: free tree means %s, gates and SRAM leaves %.1f to %.1f ps from them" \
       $means [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
-    # A move loads the net above, so a round can leave the gates wider apart than
-    # before. Such a round is taken back, and the step ends.
     global_route -start_incremental
     if {$last_spread ne "" && $spread >= $last_spread} {
       foreach action [lreverse $undo] {
         lassign $action kind gate_clock old_net buffer net
+        if {$kind eq "upsize"} {
+          $gate_clock swapMaster [[ord::get_db] findMaster $old_net]
+          continue
+        }
         $gate_clock disconnect
         $gate_clock connect $old_net
-        if {$kind eq "delay"} {
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $net
-        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
       }
       global_route -end_incremental
       puts "post_cts: [llength $undo] moves of the last round taken back"
@@ -260,16 +248,15 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
     set undo {}
     foreach move $moves {
       lassign $move kind gate_clock
-      set old_net [$gate_clock getNet]
       if {$kind eq "delay"} {
+        set old_net [$gate_clock getNet]
         set name gate_${round}_[llength $undo]
         buffer_ahead $gate_clock BUFx2_ASAP7_75t_SL $name
         lappend undo [list delay $gate_clock $old_net [$block findInst clkbuf_$name] [$block findNet clknet_$name]]
       } else {
-        set driver [net_driver $old_net]
-        $gate_clock disconnect
-        $gate_clock connect [[$driver findITerm A] getNet]
-        lappend undo [list higher $gate_clock $old_net]
+        set driver $gate_clock
+        lappend undo [list upsize $driver [[$driver getMaster] getName]]
+        $driver swapMaster [[ord::get_db] findMaster [lindex $move 2]]
       }
     }
     global_route -end_incremental

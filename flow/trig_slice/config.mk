@@ -50,12 +50,6 @@ export SRAM_LEAF_EDGE_UM = 8
 export CLOCK_GATE_EARLY_PS = 18
 export CLOCK_GATE_LATE_PS = 12
 
-# The top's tree is delayed until it centres on the partition's registers. Their
-# arrivals behind the partition's clock pin ran from 228.6 to 263.4 ps at SS in the
-# clock check of run 24, so their centre lies 246 ps after the pin.
-export PARTITION_CLOCK_CENTRE_PS = 246
-export PARTITION_BALANCE_PS = 0
-
 # repair
 # Routed wires at SS left two port and hold-buffer nets at 367 ps against the 320 ps
 # limit, so repair aims 20% below the limits.
