@@ -61,18 +61,24 @@ the SDC adds 25 ps of uncertainty, setup and hold, to every path between the two
 Such a path then carries 52 ps of setup and 33 ps of hold uncertainty, against 27 ps and
 8 ps within one clock.
 
-The clock trees are built by the flow's tree builder with four changes of the project's.
-The SRAMs' clock pins are taken off before the tree and each SRAM gets a leaf buffer of its
-own beside a register leaf, so they are clocked with the registers. The partition's own tree
-reaches its registers after 302 ps on average at SS. The decoder clock gate that feeds it is
-an ICGx4 and hangs on the ``clk`` port's net, within 4 um of the port and the partition's
-clock pin, so the partition's tree does not delay the top's. Its registers are then clocked
-about 110 ps after the top's at SS, which flat timing covers. A leaf buffer that the tree
-leaves more than 10 um from its registers is moved to their centre. The ``axi_clk`` tree is
-shorter than that of ``clk`` and gets buffers at its root until their mean arrivals at the
-registers lie within 10 ps at SS. "Clock trees of both levels" and "Slew repair in the
-partition and the partition's clock gate at the top" in the run records give the reasons
-and figures.
+The clock trees are built by the flow's tree builder from SLVT buffers, with these changes
+of the project's. A ``BUFx24`` beside each clock port drives the wire to the tree's root.
+The SRAMs' clock pins are taken off before the tree, and each SRAM then gets a leaf buffer
+of its own beside its clock pins, fed one level above the nearest register leaf, so that
+it is clocked with the registers. At the top these are ``BUFx6f`` held 8 um inside the
+core, away from the weakly fed rails by the north edge, and in the partition ``BUFx12``.
+The decoder clock gate is an ICGx4 and hangs on the ``clk`` port's own net, ahead of the
+port buffer and within 4 um of the port and the partition's clock pin, so the partition's
+tree does not delay the top's. The partition's tree reaches its registers 243.7 ps after
+its pin on average at SS, and they are clocked about 17 ps after the top's registers,
+which flat timing covers. At the top, each clock gate and SRAM leaf whose registers arrive
+more than 18 ps before or 12 ps after the mean of their clock's free tree, read on a
+global route, is moved toward it: an early one gets a ``BUFx2`` ahead of it, and a late one
+has the buffer that feeds it upsized. A leaf buffer that the tree leaves more than 10 um
+from its registers is moved to their centre. The ``axi_clk`` tree is shorter than that of
+``clk`` and gets buffers at its root until their mean arrivals at the registers lie within
+10 ps at SS. "Clock trees of both levels" and "Slew repair in the partition and the
+partition's clock gate at the top" in the run records give the reasons and figures.
 
 Modes
 -----

@@ -341,3 +341,188 @@ and run 25::
 Not checked: the gate step's tolerance was tried at 10 ps and 16 ps only, on placement
 parasitics. The top of run 25 was not rebuilt in ``make layout``'s order, and no run has
 tried the SRAM leaf buffers as LVT or away from the edge.
+
+SRAM leaves at the top and the gate step, runs 26 and 27
+---------------------------------------------------------
+
+Runs 26 and 27 took the designed trees of commit d8b48ec back up at the top, on the
+partition of run 24, whose views were written after its ECO as ``make layout`` does. The
+partition was not rebuilt. Its sign-off was run again on run 24 and gave the same figures.
+
+Run 25 had failed its ``VDD_AON`` limit at ``clkbuf_sram_5``, a ``BUFx12`` leaf buffer that
+stood beside a deskew SRAM's clock pins in the 8 um channel between two macros, 2.7 um
+below the north edge. The filler cells around it read 1.88% with no load of their own, so
+the grid at the top of those channels is the weakest on the die, and any active cell there
+is at risk. The top's leaf buffers are now ``BUFx6f`` and stand at least 8 um inside the
+core (``SRAM_LEAF_BUFFER``, ``SRAM_LEAF_EDGE_UM``). Two macro clock pins of about 25 fF
+each need no more. The partition keeps its ``BUFx12`` leaves, since its drop was 0.39% of
+0.5%.
+
+The second cause in run 25 lay in the gate step. Its tolerance of 16 ps held at the tree
+step, with placement parasitics, but routing moved four ``u_lane_front`` gates from 14 ps
+to 37 ps after the free tree's mean. The tree step of run 25 was read three ways on the
+same database, with placement parasitics, with a global route, and as routed with
+sign-off's parasitics. Against the free tree, the routed gates came 0 to 23 ps later than
+the placement estimate said, and 0 to 13 ps later than the global route said, so the
+gate step now reads its arrivals from a global route. A second full global route in one
+session routes over the first (GRT-0115, 215 s instead of 26 s), so each round after the
+first reroutes only the nets it changed.
+
+Run 26 kept the old move for a late gate, which feeds it from the net one level higher.
+That move loads the net above with the gate's pin and a long wire, so the gate's
+neighbours on that net become late in turn. Run 26's step took the gates from between
+-27.6 and 37.1 ps of the free tree to between -14.3 and 40.0 ps in its first round, and
+took back its second. Read afresh with a global route after the whole tree step, 27 gates
+stood more than 23 ps late, up to 49.0 ps, most of them behind one of the tree builder's
+delay buffers (``delaybuf_7_clk``, a ``BUFx8`` that feeds 13 of the clock gates over 70
+um). Taking that buffer out moved those gates in but left four others 56 to 61 ps late,
+while upsizing it to a ``BUFx24`` took 19 ps off its gates, and the spread of all sinks on
+a global route fell from 59.6 to 50.6 ps. Run 26 also delayed the top's own tree by one
+``BUFx4`` ahead of the port buffer, to centre it on the partition's registers. That aimed
+the free tree's mean at the partition, but the top's sinks spread later than that mean, so
+the step would have widened the skew through both levels. Run 26 was stopped during
+detailed routing.
+
+Run 27 upsizes, one step a round (``BUFx8``, ``BUFx12``, ``BUFx16f``, ``BUFx24``), the
+buffer that feeds a late gate where that buffer feeds only gates and SRAM leaves, and adds
+a ``BUFx2`` ahead of an early gate only where that brings it nearer. A round that widens
+the spread is taken back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ``clk`` at the tree step, global-route parasitics, SS
+     - run 25
+     - run 26
+     - run 27
+   * - gates and SRAM leaves from the free tree's mean (ps)
+     - -10.1 to 33.9
+     - -7.9 to 49.0
+     - -16.0 to 26.9
+   * - spread of all sinks, late arrivals (ps)
+     - 46.8
+     - 59.6
+     - 47.2
+
+Run 27's tree step ended with the gates from -14.3 to 35.9 ps of the free tree on its own
+global route, after three rounds and one round taken back. Read afresh after the whole
+tree step, they lay from -16.0 to 26.9 ps::
+
+   post_cts: free tree means clk 315.7 ps, axi_clk 221.0 ps, gates and SRAM leaves -28.0 to 41.9 ps from them
+   post_cts: free tree means clk 315.7 ps, axi_clk 221.0 ps, gates and SRAM leaves -14.3 to 35.9 ps from them
+   post_cts: 9 moves of the last round taken back
+
+The top of run 27 routed with no overflow and no violation left, on 14 threads in about an
+hour, and passed sign-off with all 29 checks. The new leaf buffer of the same deskew SRAM
+is still the worst point of ``VDD_AON``, now 6.5 um lower, at 1.87%::
+
+   PASS  ir           3 of 3 items passed, 1268 s
+   ir drop/VDD_AON 1.8699 % (at most 1.9), 13.1 mV at clkbuf_sram_5 (121.446, 63.99)
+   ir drop/VSS 1.8387 % (at most 1.9), 12.9 mV at u_lane_front/lane[3].fifo.fifo_memory/macro (144.732, 54.912)
+   SIGNOFF PASS trig_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock check read both levels with sign-off's parasitics. Five figures still fail at SS,
+each within 2 ps of run 25's, and the top's ``clk`` misses its skew reading by 0.6 ps::
+
+   FAIL  trig_slice clk slow: skew 45.0 ps over 3604 register pins, 12 sram pins, limit 44.4 ps, earliest u_lane_front/assembler.beat_data[55]$_SDFFCE_PP0P_/CLK, latest u_lane_front/lane[2].lock/out_word[29]$_DFFE_PP_/CLK
+   FAIL  trig_slice clk slow: insertion 308.9 ps at most, 278.4 ps mean, 263.9 ps least, limit 270.0 ps
+   FAIL  trig_slice axi_clk slow: insertion 296.6 ps at most, 283.8 ps mean, 278.8 ps least, limit 270.0 ps
+   FAIL  both levels clk slow (u_dec/clk at 52.0 ps): skew 51.5 ps over 3604 register pins, 12 sram pins, 3487 partition_register pins, 4 partition_sram pins, limit 44.4 ps, earliest u_lane_front/assembler.beat_data[55]$_SDFFCE_PP0P_/CLK, latest u_dec/u_kes/swap$_DFFE_PP_/CLK
+   FAIL  both levels clk slow (u_dec/clk at 52.0 ps): insertion 315.4 ps at most, 286.9 ps mean, 263.9 ps least, limit 270.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock check, SS (ps)
+     - runs 22 and 20
+     - runs 24 and 25
+     - runs 24 and 27
+   * - partition ``clk`` skew
+     - 59.8
+     - 34.8
+     - 34.8
+   * - partition ``clk`` insertion
+     - 350.1
+     - 263.4
+     - 263.4
+   * - top ``clk`` skew
+     - 72.2
+     - 45.5
+     - 45.0
+   * - top ``clk`` insertion
+     - 393.2
+     - 311.2
+     - 308.9
+   * - top ``axi_clk`` skew
+     - 28.6
+     - 15.8
+     - 17.8
+   * - top ``axi_clk`` insertion
+     - 385.6
+     - 293.0
+     - 296.6
+   * - both levels skew
+     - 173.1
+     - 49.9
+     - 51.5
+   * - both levels insertion
+     - 494.0
+     - 315.6
+     - 315.4
+
+At FF every figure passes: the top's ``clk`` has 29.1 ps of skew and 198.7 ps of insertion,
+and both levels together 32.7 ps and 202.4 ps. The partition's figures are those of run 24
+in both columns, since it was not rebuilt.
+
+Runs 24 and 27 are now the signed-off pair, and the flow builds them. Against runs 22 and
+20, the top's setup at SS rose from +11.5 ps to +64.0 ps, its hold at FF fell from +10.5 ps
+to +9.8 ps, its ``VDD_AON`` drop rose from 1.73% to 1.87% and its power from 104.1 mW to
+105.8 mW, and the partition's setup fell from +45.3 ps to +15.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - run 24
+     - run 27
+   * - verdict
+     - PASS, 27 checks
+     - PASS, 29 checks
+   * - setup at SS (ps)
+     - 15.4
+     - 64.0
+   * - hold at FF (ps)
+     - 12.4
+     - 9.8
+   * - worst slew (ps)
+     - 261.6
+     - 274.0
+   * - clock-pin slew at TT (ps)
+     - 41.2
+     - 25.6
+   * - power (mW)
+     - 42.7
+     - 105.8
+   * - drop, worst rail
+     - 0.39% ``VDD_DEC``
+     - 1.87% ``VDD_AON``
+
+Sign-off's worst paths per mode, run 27::
+
+   setup/dec_on/SS          0.063964 ns, u_registers/command[0]$_SDFF_PN0_/QN to u_lane_front/lane[2].lock/codeword_next[3]$_SDFFE_PP0P_/D
+   output_setup/dec_on/SS   0.11423 ns, u_isolation.isolation_hold_clamp$_DFF_P_/QN to scan_out[5]
+   hold/dec_on/FF           0.009849 ns, u_source_select.raw_data_q[77]$_DFF_P_/QN to u_lane_front/assembler.codeword[12]$_DFFE_PP_/SI
+   setup/dec_off/SS         0.063964 ns, u_registers/command[0]$_SDFF_PN0_/QN to u_lane_front/lane[2].lock/codeword_next[3]$_SDFFE_PP0P_/D
+   hold/dec_off/FF          0.009849 ns, u_source_select.raw_data_q[77]$_DFF_P_/QN to u_lane_front/assembler.codeword[12]$_DFFE_PP_/SI
+   setup/shift/SS           5.6414 ns, axi_aresetn to u_registers/axi_awready$_SDFF_PP0_/D
+   hold/shift/FF            0.009849 ns, u_source_select.raw_data_q[77]$_DFF_P_/QN to u_lane_front/assembler.codeword[12]$_DFFE_PP_/SI
+   setup/capture/SS         0.063964 ns, u_registers/command[0]$_SDFF_PN0_/QN to u_lane_front/lane[2].lock/codeword_next[3]$_SDFFE_PP0P_/D
+   hold/capture/FF          0.009849 ns, u_source_select.raw_data_q[77]$_DFF_P_/QN to u_lane_front/assembler.codeword[12]$_DFFE_PP_/SI
+
+Not checked or not answered: the gate step's reading of routed delays was judged on the
+tree-step databases of runs 25 to 27 and on run 25's routed result only. Of the 20 gates
+still more than 12 ps late on run 27's tree step, 19 lie behind buffers that the step took
+to ``BUFx16f``, whose next step to ``BUFx24`` widened the spread and was taken back, and
+one behind a buffer that also feeds registers. Splitting such a net was not tried. The top's insertion delay stays about 40 ps over
+its reading at SS, which no change of this record approached. The ``VDD_AON`` margin at the
+SRAM leaf buffer is 0.03 points, and a smaller buffer there was not tried.
