@@ -173,8 +173,10 @@ proc buffer_ahead {input master name} {
 # registers behind each gate arrived together, but the gates' means spread from 29 ps
 # before to 18 ps after the mean of their clock's free tree. A gate or SRAM leaf buffer
 # whose sinks arrive more than CLOCK_GATE_EARLY_PS early gets a buffer ahead of its clock
-# input, where that brings it nearer. One more than CLOCK_GATE_LATE_PS late has the buffer
-# that feeds it upsized a step, where that buffer feeds only gates and SRAM leaves.
+# input, where that brings it nearer. One more than CLOCK_GATE_LATE_PS late becomes SLVT
+# if it is an RVT gate, and otherwise has the buffer that feeds it upsized a step, where
+# that buffer feeds only gates and SRAM leaves. On run 27's tree step the SLVT twins of its
+# 20 late gates took the spread of all sinks from 47.2 to 33.8 ps on a global route.
 # Feeding a late gate one level higher, as run 25 did, loaded the net above, made its
 # other gates late in turn, and on run 26 left 27 gates over 23 ps late.
 # Placement parasitics put four u_lane_front gates of run 25 14 ps late, and routing
@@ -212,13 +214,18 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
       if {$offset < -$::env(CLOCK_GATE_EARLY_PS) && abs($offset + 30) < abs($offset)} {
         lappend moves [list delay $gate_clock]
       } elseif {$offset > $::env(CLOCK_GATE_LATE_PS)} {
+        set master [[$gate getMaster] getName]
+        if {[regexp {^(ICG.*_ASAP7_75t_)R$} $master -> stem]} {
+          lappend moves [list swap $gate ${stem}SL]
+          continue
+        }
         set driver [net_driver [$gate_clock getNet]]
         if {$driver eq ""} {
           continue
         }
         set size [lsearch $sizes [[$driver getMaster] getName]]
         if {$size >= 0 && [drives_gates_only $driver] && $size < [llength $sizes] - 1 && [lsearch -exact [lmap move $moves {lindex $move 1}] $driver] < 0} {
-          lappend moves [list upsize $driver [lindex $sizes [expr {$size + 1}]]]
+          lappend moves [list swap $driver [lindex $sizes [expr {$size + 1}]]]
         }
       }
     }
@@ -231,7 +238,7 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
     if {$last_spread ne "" && $spread >= $last_spread} {
       foreach action [lreverse $undo] {
         lassign $action kind gate_clock old_net buffer net
-        if {$kind eq "upsize"} {
+        if {$kind eq "swap"} {
           $gate_clock swapMaster [[ord::get_db] findMaster $old_net]
           continue
         }
@@ -254,9 +261,9 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
         buffer_ahead $gate_clock BUFx2_ASAP7_75t_SL $name
         lappend undo [list delay $gate_clock $old_net [$block findInst clkbuf_$name] [$block findNet clknet_$name]]
       } else {
-        set driver $gate_clock
-        lappend undo [list upsize $driver [[$driver getMaster] getName]]
-        $driver swapMaster [[ord::get_db] findMaster [lindex $move 2]]
+        set inst $gate_clock
+        lappend undo [list swap $inst [[$inst getMaster] getName]]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $move 2]]
       }
     }
     global_route -end_incremental
