@@ -57,7 +57,7 @@ First review
        test.
      - scan shift simulation through every chain (``tests/scan``), and the decoder-off
        simulation with the decoder's outputs unknown (``tests/xsim/decoder_off.sh``), both
-       passing on the final netlists of runs 24 and 27
+       passing on the final netlists of runs 24 and 28
    * - R5
      - A 5 um always-on strip east of the partition cannot have a bump on the 45 um grid,
        and no always-on strap crosses the partition, so its rails are an island.
@@ -157,7 +157,7 @@ Second review
      - Every register from ``dec_iso_en`` and ``dec_rail_good`` up to the clamps is left
        out of scan.
      - scan shift simulation with random data in every chain, decoder on and off
-       (``tests/scan``), passing on the final netlists of runs 24 and 27 with chains 4 to 7
+       (``tests/scan``), passing on the final netlists of runs 24 and 28 with chains 4 to 7
        at 0 while the decoder is off
    * - S5
      - The effect of each reset was undefined, and a decoder reset during its BIST run left

@@ -74,7 +74,7 @@ its pin on average at SS, and they are clocked about 17 ps after the top's regis
 which flat timing covers. At the top, each clock gate and SRAM leaf whose registers arrive
 more than 18 ps before or 12 ps after the mean of their clock's free tree, read on a
 global route, is moved toward it: an early one gets a ``BUFx2`` ahead of it, and a late one
-has the buffer that feeds it upsized. A leaf buffer that the tree leaves more than 10 um
+becomes SLVT or has the buffer that feeds it upsized. A leaf buffer that the tree leaves more than 10 um
 from its registers is moved to their centre. The ``axi_clk`` tree is shorter than that of
 ``clk`` and gets buffers at its root until their mean arrivals at the registers lie within
 10 ps at SS. "Clock trees of both levels" and "Slew repair in the partition and the

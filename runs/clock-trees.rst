@@ -474,7 +474,7 @@ At FF every figure passes: the top's ``clk`` has 29.1 ps of skew and 198.7 ps of
 and both levels together 32.7 ps and 202.4 ps. The partition's figures are those of run 24
 in both columns, since it was not rebuilt.
 
-Runs 24 and 27 are now the signed-off pair, and the flow builds them. Against runs 22 and
+Runs 24 and 27 were then the signed-off pair, until run 28 below. Against runs 22 and
 20, the top's setup at SS rose from +11.5 ps to +64.0 ps, its hold at FF fell from +10.5 ps
 to +9.8 ps, its ``VDD_AON`` drop rose from 1.73% to 1.87% and its power from 104.1 mW to
 105.8 mW, and the partition's setup fell from +45.3 ps to +15.4 ps.
@@ -526,3 +526,81 @@ to ``BUFx16f``, whose next step to ``BUFx24`` widened the spread and was taken b
 one behind a buffer that also feeds registers. Splitting such a net was not tried. The top's insertion delay stays about 40 ps over
 its reading at SS, which no change of this record approached. The ``VDD_AON`` margin at the
 SRAM leaf buffer is 0.03 points, and a smaller buffer there was not tried.
+
+SLVT clock gates, run 28
+------------------------
+
+The 20 gates still more than 12 ps late on run 27's tree step were all ``ICGx1`` of the
+RVT library, which synthesis maps every clock gate to. Their SLVT twins, swapped in on
+run 27's tree-step database, took those gates to within 12.3 ps of the free tree and the
+spread of all sinks from 47.2 to 33.8 ps on a global route, with the earliest gate still
+at -16.0 ps. The
+gate step now makes a late RVT gate SLVT first and upsizes the buffer that feeds it only
+when it is still late (commit cfee7a7). Run 28 built the top with that step from the same
+placement, and its step ended at -14.3 to 22.1 ps in four rounds. Read afresh on a global
+route, the sinks spread over 37.4 ps, against 47.2 ps on run 27.
+
+Run 28 routed with no violation left and passed sign-off with all 29 checks. The top's
+``clk`` now passes its skew reading, and four figures still fail at SS::
+
+   ok    trig_slice clk slow: skew 35.9 ps over 3604 register pins, 12 sram pins, limit 44.4 ps, earliest lane_data_q[43]$_DFF_P_/CLK, latest u_lane_front/lane[2].lock/out_word[29]$_DFFE_PP_/CLK
+   FAIL  trig_slice clk slow: insertion 300.7 ps at most, 276.5 ps mean, 264.8 ps least, limit 270.0 ps
+   FAIL  trig_slice axi_clk slow: insertion 294.5 ps at most, 282.8 ps mean, 276.9 ps least, limit 270.0 ps
+   FAIL  both levels clk slow (u_dec/clk at 52.0 ps): skew 50.6 ps over 3604 register pins, 12 sram pins, 3487 partition_register pins, 4 partition_sram pins, limit 44.4 ps, earliest lane_data_q[43]$_DFF_P_/CLK, latest u_dec/u_kes/swap$_DFFE_PP_/CLK
+   FAIL  both levels clk slow (u_dec/clk at 52.0 ps): insertion 315.4 ps at most, 285.9 ps mean, 264.8 ps least, limit 270.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, SS
+     - run 27
+     - run 28
+   * - ``clk`` skew (ps)
+     - 45.0
+     - 35.9
+   * - ``clk`` insertion (ps)
+     - 308.9
+     - 300.7
+   * - ``axi_clk`` skew (ps)
+     - 17.8
+     - 17.5
+   * - ``axi_clk`` insertion (ps)
+     - 296.6
+     - 294.5
+   * - both levels skew (ps)
+     - 51.5
+     - 50.6
+   * - both levels insertion (ps)
+     - 315.4
+     - 315.4
+   * - setup (ps)
+     - 64.0
+     - 61.0
+   * - hold at FF (ps)
+     - 9.8
+     - 9.2
+   * - worst slew (ps)
+     - 274.0
+     - 259.2
+   * - clock-pin slew at TT (ps)
+     - 25.6
+     - 22.7
+   * - ``VDD_AON`` drop
+     - 1.87%
+     - 1.87%
+   * - SLVT share
+     - 16.3%
+     - 16.4%
+
+Runs 24 and 28 are now the signed-off pair. Flat timing gives +15.3 ps of setup at SS and
++9.2 ps of hold at FF in every functional mode, and the scan shift, final-netlist,
+four-state and decoder-off checks pass on the final netlists.
+
+Through both levels the skew is now set by the partition, whose latest register
+(``u_dec/u_kes/swap``) arrives 50.6 ps after the top's earliest. Its clock pin is reached
+52.0 ps after the port, on the port's own net, so the top cannot clock it earlier. Nothing
+in this record delays the top's earliest branches to meet it. The insertion delay of the
+top's trees is set by the strip, whose earliest sink is already 264.8 ps after the port.
+
+Not checked: the last round of run 28's gate step applied six moves that were not read
+again. The gate step was judged on run 25's routed result and on tree-step databases.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25 and 27 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27 and 28 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -318,6 +318,17 @@ the extracted layout (setup at SS, hold at FF).
      - 0
      - 3,960
      - clock-trees
+   * - 28
+     - cfee7a7
+     - trig_slice
+     - GDS
+     - 61.0
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 3,959
+     - clock-trees
 
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
@@ -334,7 +345,9 @@ to the trees of runs 22 and 20.
 Runs 26 and 27 built the top again on run 24's views, written after the partition's ECO.
 Run 26's figures are the flow's own at the end of global routing, and it was
 stopped in detailed routing once its tree step read worse than run 27's. Run 27 passed
-sign-off with all 29 checks, and runs 24 and 27 are now the signed-off pair.
+sign-off with all 29 checks. Run 28 made the top's late clock gates SLVT, passed sign-off
+with all 29 checks and the top's skew reading, and runs 24 and 28 are now the signed-off
+pair.
 
 Runs 1 to 3 were made on the RTL of that commit with the clock gate's instance renamed, which
 the next commits carry. Run 4 used the decoder RTL before the change to whole-codeword events.

@@ -19,16 +19,16 @@ trig_slice,bench_codeword_cycles,55
 trig_slice,bench_latency_cycles,100
 trig_slice,bench_workload_from_ns,1382.6
 trig_slice,bench_workload_to_ns,16203.3
-trig_slice,cell_area_um2,3960.32
+trig_slice,cell_area_um2,3959.26
 trig_slice,core_area_um2,26285.8
 trig_slice,die_area_um2,27164.4
 trig_slice,excepted_endpoints,8
 trig_slice,exceptions,11
-trig_slice,hold_slack_ns,0.009849
+trig_slice,hold_slack_ns,0.009159
 trig_slice,max_delays_ns,10.8889
 trig_slice,period_ns,0.888889
-trig_slice,power_mw,105.791
-trig_slice,setup_slack_ns,0.063964
+trig_slice,power_mw,105.809
+trig_slice,setup_slack_ns,0.061017
 trig_slice,synth_cells,25417
 trig_slice,timed_endpoints,38247
-trig_slice,wire_length_um,173995
+trig_slice,wire_length_um,173925

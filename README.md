@@ -11,9 +11,9 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 ![trig_slice routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
 
 Both levels are signed off. `rs_decoder` run 24 gives SIGNOFF PASS with all 27 applicable
-checks, and `trig_slice` run 27 gives SIGNOFF PASS with all 29. The drop limits are met at
-both levels. The project's clock check still fails on five figures at SS, on the top's
-clocks and through both levels, and is listed below and in `signoff/pending`.
+checks, and `trig_slice` run 28 gives SIGNOFF PASS with all 29. The drop limits are met at
+both levels. The project's clock check still fails on four figures at SS, the insertion
+delay of the top's clocks and the skew and insertion through both levels, and is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 3dd4c87. At the freeze the die outline is 371.25 by 73.17 um,
 27,164 um2, derived at 53% starting utilization (specification, section "Floorplan"). The
@@ -21,27 +21,27 @@ frozen content starts at 52.7% in the always-on region and 53.2% in the partitio
 the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Figures of `rs_decoder` come from run 24 in `runs/runs.rst` and figures of `trig_slice` from
-run 27. Run 23 built the partition with the flow of commit d8b48ec from the frozen RTL, and
-run 24 is the ECO stage on run 23, installed as the partition's final database. Run 27
-built the top with the flow of commit ae10e60 from run 24's views, written after the ECO as
+run 28. Run 23 built the partition with the flow of commit d8b48ec from the frozen RTL, and
+run 24 is the ECO stage on run 23, installed as the partition's final database. Run 28
+built the top with the flow of commit cfee7a7 from run 24's views, written after the ECO as
 `make layout` does, and its sign-off read run 24's views and GDS. For the partition the
-flow of commit ae10e60 does what that of commit d8b48ec did. Both levels were judged by a
+flow of commit cfee7a7 does what that of commit d8b48ec did. Both levels were judged by a
 whole `signoff run` with the configuration of commit 8af7e39, unchanged since. The
-project's netlist and layout checks ran on runs 24 and 27 with the scripts of commit
-ae10e60. The bench, coverage and mutant figures come from those sign-off runs.
+project's netlist and layout checks ran on runs 24 and 28 with the scripts of commit
+cfee7a7. The bench, coverage and mutant figures come from those sign-off runs.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +15.4 ps partition (run 24), at the enable of a clock gate in `u_kes`; +64.0 ps top (run 27); +15.3 ps flat through both levels | sign-off `slack`; `flow/checks/flat_timing.tcl` |
-| hold at FF (and TT, SS), every mode | slack >= 0 | +12.4 ps partition; +9.8 ps top; +9.8 ps flat | sign-off `slack`; `flow/checks/flat_timing.tcl` |
+| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +15.4 ps partition (run 24), at the enable of a clock gate in `u_kes`; +61.0 ps top (run 28); +15.3 ps flat through both levels | sign-off `slack`; `flow/checks/flat_timing.tcl` |
+| hold at FF (and TT, SS), every mode | slack >= 0 | +12.4 ps partition; +9.2 ps top; +9.2 ps flat | sign-off `slack`; `flow/checks/flat_timing.tcl` |
 | static IR drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at the workload, which is the peak) | partition 0.39% on VDD_DEC and 0.35% on VSS; top 1.87% on VDD_AON, 1.84% on VSS and 1.38% on VDD_DEC; at 1.25 times, 2.34% VDD_AON, 2.30% VSS, 2.21% on the VDD_DEC path; flat through both grids at 1.25 times, 2.11% VDD_DEC and 1.85% VSS | sign-off `ir`; `flow/checks/ir_per_rail.tcl`, `flow/checks/ir_decoder_flat.tcl` |
 | solver cycles | 30 iterations within 55 cycles | 32 cycles including load and unload | `tests/solver` |
 | latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run and in the final-netlist runs | bench, `tests/netlist` |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
 | power at the workload | none | 42.7 mW partition, 105.8 mW top with the partition | sign-off `power` |
-| SLVT share | at most 35% of cells | 16.3% top, 28.0% partition, 23.6% together | `flow/checks/slvt_share.tcl` |
+| SLVT share | at most 35% of cells | 16.4% top, 28.0% partition, 23.7% together | `flow/checks/slvt_share.tcl` |
 | starting utilization | 53% | 52.7% always-on, 53.2% partition; 56.0% and 53.2% at the end | `flow/checks/utilization.tcl` |
 | coverage of the frozen RTL | 90% of lines and branches | 98.9% of lines and 97.4% of branches in the partition; 99.1% and 98.2% at the top | sign-off `coverage` |
 
@@ -53,26 +53,26 @@ path from `u_source_select.raw_data_q[77]` to the scan input of
 
 | mode | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|
-| dec_on | 15.3 | 25.6 | 250.9 | 9.8 |
-| dec_off | 15.3 | 25.6 | 250.9 | 9.8 |
-| capture | 15.3 | 25.6 | 250.9 | 9.8 |
-| shift | 5,619.7 | 30.3 | 5,753.5 | 11.7 |
+| dec_on | 15.3 | 27.1 | 249.6 | 9.2 |
+| dec_off | 15.3 | 27.1 | 249.6 | 9.2 |
+| capture | 15.3 | 27.1 | 249.6 | 9.2 |
+| shift | 5,617.8 | 30.0 | 5,753.1 | 11.9 |
 
 TNS is 0 in every mode and corner.
 
 ## Sign-off
 
-| check group | rs_decoder (run 24) | trig_slice (run 27) |
+| check group | rs_decoder (run 24) | trig_slice (run 28) |
 |---|---|---|
 | function: design, bench, coverage, mutants, gatesim | pass | pass |
 | logic: size, equiv, rtl, structure, crossings | pass | pass |
-| timing: sdc, constrained, exceptions, corners, parasitics, slack, clocks | pass, clock-pin slew 41.2 ps at TT | pass, clock-pin slew 25.6 ps at TT |
-| timing: electrical | pass, worst slew 261.6 ps | pass, worst slew 274.0 ps |
+| timing: sdc, constrained, exceptions, corners, parasitics, slack, clocks | pass, clock-pin slew 41.2 ps at TT | pass, clock-pin slew 22.7 ps at TT |
+| timing: electrical | pass, worst slew 261.6 ps | pass, worst slew 259.2 ps |
 | layout: placement, macros, grid, routing, power, ir | pass | pass |
 | decks: drc, lvs | pass | pass |
 | project: levels, goals | not applicable | pass |
 
-## Project checks on runs 24 and 27
+## Project checks on runs 24 and 28
 
 | check | result |
 |---|---|
@@ -83,27 +83,29 @@ TNS is 0 in every mode and corner.
 | flat timing, every mode and corner | pass |
 | SLVT share, IR per rail, flat drop of the decoder rails | pass |
 | utilization per region | pass, 52.7% always-on and 53.2% partition at the start |
-| clock skew and insertion against 44.4 ps and 270 ps | fails at SS, 45.0 ps and 308.9 ps on the top's `clk`, 51.5 ps and 315.4 ps through both levels; passes at FF |
+| clock skew and insertion against 44.4 ps and 270 ps | skew passes in each level, 35.9 ps on the top's `clk` and 34.8 ps in the partition; fails at SS on insertion, 300.7 ps on the top's `clk` and 294.5 ps on `axi_clk`, and through both levels, 50.6 ps and 315.4 ps; passes at FF |
 
-The failing cases of the scan, final-netlist, decoder-off and layout checks
-(`make netlist-checks-bad`, `make layout-checks-bad`) ran on runs 24 and 27 and rejected
-each of them. The ECO gate failed on run 18's and run 21's results and passed on run 22's
-and run 24's. The reset check's failing cases run on the RTL in the test command.
+The failing cases of the scan, final-netlist, decoder-off and layout checks (`make
+netlist-checks-bad`, `make layout-checks-bad`) ran on runs 24 and 27 and again on runs 24
+and 28, and rejected each of them. The ECO gate failed on run 18's and run 21's results
+and passed on run 22's and run 24's. The reset check's failing cases run on the RTL in the
+test command.
 
 ## Closed and open
 
-Closed in runs 23 to 27:
+Closed in runs 23 to 28:
 
 - Designed clock trees at both levels (`runs/clock-trees.rst`). A `BUFx24` beside each clock
   port drives the root wire, each SRAM has a leaf buffer of its own beside its clock pins
   fed one level above the nearest register leaf, the clock buffers are SLVT, and at the top
   the clock gates and SRAM leaves are balanced against the free tree on global-route
-  parasitics. The partition's clock now passes the project's check at SS, with 34.8 ps of
-  skew and 263.4 ps of insertion. Through both levels the skew at SS fell from 173.1 ps to
-  51.5 ps and the insertion from 494.0 ps to 315.4 ps, and every figure at FF passes.
+  parasitics, a late RVT gate becoming SLVT. The partition's clock now passes the project's
+  check at SS, with 34.8 ps of skew and 263.4 ps of insertion, and the top's `clk` skew
+  with 35.9 ps. Through both levels the skew at SS fell from 173.1 ps to 50.6 ps and the
+  insertion from 494.0 ps to 315.4 ps, and every figure at FF passes.
 - The top's `VDD_AON` drop with those trees. Run 25 read 1.93% at an SRAM leaf buffer 2.7
   um from the north edge. The top's leaf buffers are now `BUFx6f`, held 8 um inside the
-  core, and run 27 reads 1.87%.
+  core, and run 28 reads 1.87%.
 
 Closed in runs 19 to 22:
 
@@ -130,12 +132,10 @@ Closed earlier, in runs 14 to 17:
 Open, each listed in `signoff/pending`:
 
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps
-  (`flow/checks/clocks.tcl`). At SS the top's `clk` has 45.0 ps of skew and 308.9 ps of
-  insertion, `axi_clk` 296.6 ps of insertion, and both levels together 51.5 ps and
-  315.4 ps. The top's earliest sink already arrives at 263.9 ps, so the insertion reading
-  needs another tree structure for a 371 um strip fed from one port. The latest top sinks
-  lie behind clock gates in `u_lane_front` and `u_registers`, about 20 ps after the free
-  tree.
+  (`flow/checks/clocks.tcl`). At SS the top's `clk` has 300.7 ps of insertion, `axi_clk`
+  294.5 ps, and both levels together 50.6 ps of skew and 315.4 ps of insertion. The top's earliest sink already arrives at 264.8 ps, so the insertion reading
+  needs another tree structure for a 371 um strip fed from one port. Through both levels
+  the partition's latest register comes 50.6 ps after the top's earliest.
 
 Weaknesses seen and not yet answered:
 
@@ -145,12 +145,13 @@ Weaknesses seen and not yet answered:
   route can raise slews that the stage's repair did not see, which the gate then fails, as
   it did on run 21, but the stage does not repair them by itself. The top's stage has not
   run with the load split.
-- The top's hold at FF is +9.8 ps, and its drops are 1.87% on `VDD_AON` and 1.84% on `VSS`
-  against 1.9%, on run 27. The worst `VDD_AON` point is an SRAM leaf buffer in a channel
+- The top's hold at FF is +9.2 ps, and its drops are 1.87% on `VDD_AON` and 1.84% on `VSS`
+  against 1.9%, on run 28. The worst `VDD_AON` point is an SRAM leaf buffer in a channel
   between two deskew SRAMs.
 - The gate step of the top's tree is judged on global-route parasitics at the tree step.
   Routed gates came up to 13 ps later than that estimate on run 25, and a step that
-  upsizes a buffer to `BUFx24` widened the spread and was taken back on run 27.
+  upsizes a buffer to `BUFx24` widened the spread and was taken back on run 27. The step's
+  last round is not read again before the flow goes on.
 - The flow leaves `scan_en` free, so its setup repair keeps working on the partition clock
   gate's `SE` pin, which no sign-off mode times.
 - The bench's view of TRIGGER_ARM allows a strobe anywhere between the arm write's
