@@ -13,7 +13,8 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 Both levels are signed off. `rs_decoder` run 24 gives SIGNOFF PASS with all 27 applicable
 checks, and `trig_slice` run 28 gives SIGNOFF PASS with all 29. The drop limits are met at
 both levels. The project's clock check still fails on four figures at SS, the insertion
-delay of the top's clocks and the skew and insertion through both levels, and is listed below and in `signoff/pending`.
+delay of the top's clocks and the skew and insertion through both levels, and is listed
+below and in `signoff/pending`.
 
 The RTL is frozen at commit 3dd4c87. At the freeze the die outline is 371.25 by 73.17 um,
 27,164 um2, derived at 53% starting utilization (specification, section "Floorplan"). The
