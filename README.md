@@ -133,8 +133,10 @@ Closed earlier, in runs 14 to 17:
 Open, each listed in `signoff/pending`:
 
 - clock skew and insertion against the project's own readings of 44.4 ps and 270 ps
-  (`flow/checks/clocks.tcl`). At SS the top's `clk` has 300.7 ps of insertion, `axi_clk`
-  294.5 ps, and both levels together 50.6 ps of skew and 315.4 ps of insertion. The top's earliest sink already arrives at 264.8 ps, so the insertion reading
+  (`flow/checks/clocks.tcl`). At SS, per level, the partition passes both readings and the
+  top's `clk` passes its skew reading with 35.9 ps. The top's `clk` has 300.7 ps of
+  insertion, `axi_clk` 294.5 ps, and both levels together 50.6 ps of skew and 315.4 ps of
+  insertion. The top's earliest sink already arrives at 264.8 ps, so the insertion reading
   needs another tree structure for a 371 um strip fed from one port. Through both levels
   the partition's latest register comes 50.6 ps after the top's earliest.
 
