@@ -430,6 +430,80 @@ On run 28 routed figures came about 18 ps earlier than those of the global route
 would leave the east group near the limit. A root of its own under a tree net nearer to
 that group would take its wire off the path, but was not tried.
 
+Port registers two levels up, trial on run 32's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 32's routed top, read with the flow's parasitics at SS, showed the cause of the
+late east group. The ``clk`` port stands at 162 um on the north edge, beside the
+partition. The tree builder's trunk runs 70 um west through two delay buffers, which
+balance the top against the partition's insertion, to the net that the subtree taps at
+96 um. The single root there drove 17 branches over 120 um, and the branch back east to
+the isolation registers took 65 ps::
+
+    clkbuf_port_clk         48.0 ps  (161.5, 70.2)
+    delaybuf_12_clk         92.7 ps  (130.4, 61.0)
+    delaybuf_13_clk        119.3 ps  (121.2, 48.9)
+    clkbuf_regs_0_clk      145.9 ps  (95.7, 36.5)
+    clkbuf_0_clk_regs      174.8 ps  (92.4, 36.7)
+    clkbuf_port_root_1     207.2 ps  (93.5, 37.0)   17 branches
+    clkbuf_port_branch_25  271.8 ps  (150.1, 55.4)
+    isolation_hold_rail    298.7 ps  (168.2, 71.6)
+
+Every ``clk`` port register came out between 269.7 and 298.7 ps, so moving the east group
+alone would not have been enough. Every path that starts or ends at a port register had
+at least 187 ps of setup slack at SS, so the subtree now taps the net five levels above
+the leaves instead of four, and gives every 48 registers within 80 um a root of its own.
+The first trial of that (pc1) overshot the ``axi_clk`` root balance by 11.9 ps, and the
+loop then put a ``BUFx4`` at the root of ``clk``, which made every ``clk`` sink and the
+partition's pin 13 ps later. The loop now takes, at each step, the flavour of ``BUFx4``
+that leaves the smaller gap, and stops when none narrows it (pc2)::
+
+    post_cts: mean arrival clk 293.6 ps, axi_clk 279.9 ps
+    post_cts: mean arrival clk 293.6 ps, axi_clk 300.5 ps
+
+Both trials ran the tree step and global route at four threads on run 32's placement and
+run 31's partition views. The figures below are the project's clock check on global-route
+parasitics at SS, and timing of ``dec_on`` at the top alone with the partition's model and
+a 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, SS
+     - run 32
+     - pc1, two levels up
+     - pc2, with the balance fix
+   * - ``clk`` port registers, min to max (ps)
+     - 261.8 to 291.7
+     - 231.8 to 252.0
+     - 219.6 to 239.8
+   * - ``axi_clk`` port registers, min to max (ps)
+     - 245.0 to 253.3
+     - 239.6 to 256.0
+     - 234.3 to 250.7
+   * - ``clk`` registers, mean (ps)
+     - 295.6
+     - 321.9
+     - 307.0
+   * - ``u_dec/clk`` (ps)
+     - 56.1
+     - 67.1
+     - 56.1
+   * - setup SS, hold FF (ps)
+     - +64.6, +13.8
+     - +51.5, +13.3
+     - +56.5, +13.4
+   * - hold buffers of the tree step
+     - 2,495
+     - not read
+     - 2,615
+
+The roots load the trunk, so the other ``clk`` registers arrive about 11 ps later than on
+run 32. That moves the paths from the top's registers into the partition by the same
+amount, which flat timing covers. The trial was not routed, and its IR drop was not read.
+Run 32's sign-off read ``VDD_AON`` at 1.917% against 1.9% around the deskew SRAMs' leaf
+buffers, so the release run is the first to read the changed tree's drop.
+
 Partition clock trunk, trials on run 24's netlist
 -------------------------------------------------
 
