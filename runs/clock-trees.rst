@@ -453,10 +453,10 @@ Every ``clk`` port register came out between 269.7 and 298.7 ps, so moving the e
 alone would not have been enough. Every path that starts or ends at a port register had
 at least 187 ps of setup slack at SS, so the subtree now taps the net five levels above
 the leaves instead of four, and gives every 48 registers within 80 um a root of its own.
-The first trial of that (pc1) overshot the ``axi_clk`` root balance by 11.9 ps, and the
+The first trial of that (run 32a) overshot the ``axi_clk`` root balance by 11.9 ps, and the
 loop then put a ``BUFx4`` at the root of ``clk``, which made every ``clk`` sink and the
 partition's pin 13 ps later. The loop now takes, at each step, the flavour of ``BUFx4``
-that leaves the smaller gap, and stops when none narrows it (pc2)::
+that leaves the smaller gap, and stops when none narrows it (run 32b)::
 
     post_cts: mean arrival clk 293.6 ps, axi_clk 279.9 ps
     post_cts: mean arrival clk 293.6 ps, axi_clk 300.5 ps
@@ -471,8 +471,8 @@ a 5% derate.
 
    * - global route, SS
      - run 32
-     - pc1, two levels up
-     - pc2, with the balance fix
+     - run 32a, two levels up
+     - run 32b, with the balance fix
    * - ``clk`` port registers, min to max (ps)
      - 261.8 to 291.7
      - 231.8 to 252.0

@@ -376,10 +376,32 @@ the extracted layout (setup at SS, hold at FF).
    * - 32
      - 789d21a
      - trig_slice
-     - global route
+     - GDS
+     - 62.8
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 3,966
+     - clock-trees
+   * - 32a
+     - 1fb94f9
+     - trig_slice
+     - global route on run 32's placement, two levels up
+     - 51.5
+     - 0
+     - 13.3
+     - 0
+     - not run
      - not read
-     - not read
-     - not read
+     - clock-trees
+   * - 32b
+     - 1fb94f9
+     - trig_slice
+     - global route on run 32's placement, balance fix
+     - 56.5
+     - 0
+     - 13.4
      - 0
      - not run
      - not read
@@ -432,5 +454,12 @@ Run 31 rebuilt the partition with the flow after the RTL freeze's review and giv
 sign-off's figures; run 31d is its placement at a lower density, taken to global route only.
 Run 32 built the top on run 31's views with the AXI slave of commit 96ea11f and the port
 registers' clock subtree. A first attempt was stopped in detailed routing, since the AXI
-reset then counted every configuration register as a port register, and the row gives the
-second attempt at its global route, read with the project's clock check.
+reset then counted every configuration register as a port register. The second attempt was
+routed and signed off with run 31's partition. Sign-off failed on three checks: the
+``VDD_AON`` drop read 1.917% against 1.9% beside the deskew SRAMs, ``levels`` read the
+partition's failed ``record``, and ``record`` found 12 exceptions against the recorded 11,
+since ``dec_off`` now holds the clamp enables at the isolation register's output. The
+other 26 checks passed. Runs 32a and 32b took run 32's placement through the tree step and
+global route with the port registers two levels up (``runs/clock-trees.rst``). Their
+timing figures are those of the top alone with the partition's model on global-route
+parasitics, and run 32b's changes went into the release run.
