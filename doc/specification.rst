@@ -77,13 +77,10 @@ global route, is moved toward it: an early one gets a ``BUFx2`` ahead of it, and
 becomes SLVT or has the buffer that feeds it upsized. A leaf buffer that the tree leaves more than 10 um
 from its registers is moved to their centre. The ``axi_clk`` tree is shorter than that of
 ``clk`` and gets buffers at its root until their mean arrivals at the registers lie within
-10 ps at SS. Each step there takes the flavour of ``BUFx4`` (L, R or SL) that leaves the
-smaller gap, so that a step of about 24 ps cannot overshoot the window and push a buffer
-onto the root of ``clk``. The top's port registers of each clock hang on a subtree of
-their own under the net five levels above their leaves, with a root buffer for every 48
-registers within 80 um, a branch for every 24 and a leaf for every eight, so that they
-arrive about two buffer levels ahead of the other registers and within the insertion
-figure below. The gate step leaves them out of the free tree's mean. "Clock trees of both levels" and "Slew repair in the partition and the
+10 ps at SS. The top's port registers of each clock hang on a subtree of their own, a root
+buffer under the net four levels above their leaves, a branch for every 24 registers and a
+leaf for every eight, so that they arrive one buffer level ahead of the other registers and
+within the insertion figure below. The gate step leaves them out of the free tree's mean. "Clock trees of both levels" and "Slew repair in the partition and the
 partition's clock gate at the top" in the run records give the reasons and figures.
 
 The requirements give the trees no figure. Inside each level, every register pair is

@@ -98,24 +98,22 @@ proc toward {net x y fraction} {
   return [list [expr {round($from_x + ($x - $from_x) * $fraction)}] [expr {round($from_y + ($y - $from_y) * $fraction)}]]
 }
 
-# Each clock's port registers get a subtree of three levels under the net five levels
-# above their leaves: a root buffer beside that net's driver for every 48 registers
-# within 80 um, a branch for every 24 within 40 um, placed most of the way to them, and a
-# leaf for every eight within 20 um. The tree builder's path below that net has five
-# levels, so the port registers arrive about two levels ahead of the rest. On run 32 a
-# single root four levels up drove 17 branches across 120 um, and its branch to the
-# isolation and stamp registers 60 um east took 65 ps, which left them at 299 ps.
+# Each clock's port registers get a subtree of three levels under the net four levels
+# above their leaves: a root buffer beside that net's driver, a branch for every 24
+# registers within 40 um, placed most of the way to them, and a leaf for every eight
+# within 20 um. The tree builder's path below that net has four levels, so the port
+# registers arrive about one level ahead of the rest, and the net takes a single load.
 proc port_register_tree {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set taps {}
   foreach register [port_registers] {
     set nets [nets_above [$register findITerm CLK]]
-    if {[llength $nets] < 6 || [net_driver [lindex $nets 5]] eq ""} {
+    if {[llength $nets] < 5 || [net_driver [lindex $nets 4]] eq ""} {
       continue
     }
     lassign [$register getLocation] x y
-    dict lappend taps [[lindex $nets 5] getName] [list $register $x $y]
+    dict lappend taps [[lindex $nets 4] getName] [list $register $x $y]
   }
   set roots 0
   set branches 0
@@ -123,21 +121,19 @@ proc port_register_tree {} {
   dict for {tap_name items} $taps {
     set tap [$block findNet $tap_name]
     lassign [[net_driver $tap] getLocation] x y
-    foreach region [split_registers $items 48 [expr {80 * $units}]] {
-      set root [clock_buffer BUFx16f_ASAP7_75t_SL port_root_$roots $tap [expr {$x + $units}] $y]
-      incr roots
-      foreach part [split_registers $region 24 [expr {40 * $units}]] {
-        set branch [clock_buffer BUFx16f_ASAP7_75t_SL port_branch_$branches $root {*}[toward $root {*}[centre $part] 0.7]]
-        incr branches
-        foreach cluster [split_registers $part 8 [expr {20 * $units}]] {
-          hang_registers $cluster [clock_buffer BUFx8_ASAP7_75t_SL port_leaf_$leaves $branch {*}[centre $cluster]]
-          incr leaves
-        }
+    set root [clock_buffer BUFx16f_ASAP7_75t_SL port_root_$roots $tap [expr {$x + $units}] $y]
+    incr roots
+    foreach part [split_registers $items 24 [expr {40 * $units}]] {
+      set branch [clock_buffer BUFx16f_ASAP7_75t_SL port_branch_$branches $root {*}[toward $root {*}[centre $part] 0.7]]
+      incr branches
+      foreach cluster [split_registers $part 8 [expr {20 * $units}]] {
+        hang_registers $cluster [clock_buffer BUFx8_ASAP7_75t_SL port_leaf_$leaves $branch {*}[centre $cluster]]
+        incr leaves
       }
     }
   }
   set removed [remove_idle_clock_buffers]
-  puts "port_clock: $roots port register roots, $branches branches, $leaves leaves, $removed idle clock buffers removed"
+  puts "port_clock: $roots port register trees, $branches branches, $leaves leaves, $removed idle clock buffers removed"
 }
 
 proc remove_idle_clock_buffers {} {

@@ -104,8 +104,8 @@ if {[info exists ::env(LEAF_PULL_UM)]} {
 # The insertion delay at the port registers is held to 270 ps at every corner
 # (specification, section Clocks). On run 28's tree step they arrived with the other
 # registers of their clocks, up to 302 ps on a global route at SS. The subtree of
-# flow/port_clock.tcl takes two buffer levels off their path. Sign-off holds them within
-# 44.4 ps of their own mean, which a subtree of its own keeps easily.
+# flow/port_clock.tcl takes one buffer level off their path, which keeps them within
+# the 44.4 ps around the mean of clk that sign-off allows.
 if {[info exists ::env(PORT_REGISTER_TREE)]} {
   source $::env(FLOW_SCRIPTS)/port_clock.tcl
   port_register_tree
@@ -295,68 +295,23 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
 # axi_clk against clk
 # The tree builder balances each clock alone. The crossings between the two clocks are
 # timed as single-cycle paths, so buffers at the root of the earlier tree bring its
-# mean arrival at the registers within 10 ps of the other's at the slow corner. A
-# BUFx4 there adds about 24 ps, so one step can overshoot the window. On the tree step
-# of the port-register trial on run 32, axi_clk overshot by 11.9 ps and a buffer at the
-# root of clk then made every clk register 13 ps later. Each step therefore takes the
-# flavour of BUFx4 (L, R or SL) that leaves the smaller gap, and the loop ends when no
-# flavour narrows it.
-proc clock_gap {} {
-  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-}
-
+# mean arrival at the registers within 10 ps of the other's at the slow corner.
 if {[$block findBTerm axi_clk] ne "NULL"} {
-  set flavours {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
   for {set added 0} {$added < 24} {incr added} {
-    set gap [clock_gap]
-    puts [format "post_cts: mean arrival clk %.1f ps, axi_clk %.1f ps" \
-      [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
-    if {abs($gap) <= 10} {
+    set clk_mean [mean_clock_arrival clk slow]
+    set axi_mean [mean_clock_arrival axi_clk slow]
+    puts [format "post_cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
+    if {abs($clk_mean - $axi_mean) <= 10} {
       break
     }
-    if {abs($gap) > 250} {
+    if {abs($clk_mean - $axi_mean) > 250} {
       error "post_cts: the trees of clk and axi_clk differ by more than 250 ps, which root buffers should not mend"
     }
-    set early [expr {$gap < 0 ? "clk" : "axi_clk"}]
+    set early [expr {$clk_mean < $axi_mean ? "clk" : "axi_clk"}]
     set root [[$block findBTerm $early] getNet]
-    insert_buffer -buffer_cell [lindex $flavours 0] -net [$root getName] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] \
       -buffer_name ${early}_balance_$added -net_name ${early}_balanced_$added
     estimate_parasitics -placement
-
-    # insert_buffer appends a number to the name that it is given
-    set buffer ""
-    foreach iterm [$root getITerms] {
-      if {[string match ${early}_balance_${added}* [[$iterm getInst] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    set best ""
-    foreach flavour $flavours {
-      $buffer swapMaster [[ord::get_db] findMaster $flavour]
-      estimate_parasitics -placement
-      set remaining [expr {abs([clock_gap])}]
-      if {$best eq "" || $remaining < [lindex $best 1]} {
-        set best [list $flavour $remaining]
-      }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    estimate_parasitics -placement
-
-    # take the buffer back if no flavour narrowed the gap
-    if {[lindex $best 1] >= abs($gap)} {
-      set balanced [[$buffer findITerm Y] getNet]
-      foreach iterm [$balanced getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-          $iterm disconnect
-          $iterm connect $root
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $balanced
-      estimate_parasitics -placement
-      puts [format "post_cts: no flavour narrows the gap of %.1f ps" $gap]
-      break
-    }
   }
 }
 

@@ -56,11 +56,10 @@ export SRAM_LEAF_EDGE_UM = 8
 export CLOCK_GATE_EARLY_PS = 18
 export CLOCK_GATE_LATE_PS = 12
 
-# The port registers get a clock subtree two buffer levels shorter than the tree
+# The port registers get a clock subtree one buffer level shorter than the tree
 # builder's (flow/port_clock.tcl), since the chip top balances their insertion delay
-# against its neighbours and it is held to 270 ps at every corner. On run 32's placement
-# a global route at SS read them at 262 to 292 ps with one level less and 220 to 240 ps
-# with two.
+# against its neighbours and it is held to 270 ps at every corner. On run 28's placement
+# a global route at SS read them at 282 to 303 ps before and 244 to 266 ps after.
 export PORT_REGISTER_TREE = 1
 
 # repair
