@@ -500,9 +500,43 @@ a 5% derate.
 
 The roots load the trunk, so the other ``clk`` registers arrive about 11 ps later than on
 run 32. That moves the paths from the top's registers into the partition by the same
-amount, which flat timing covers. The trial was not routed, and its IR drop was not read.
-Run 32's sign-off read ``VDD_AON`` at 1.917% against 1.9% around the deskew SRAMs' leaf
-buffers, so the release run is the first to read the changed tree's drop.
+amount, which flat timing covers.
+
+Run 34, the top of the whole ``make signoff`` of commit 1fb94f9, repeated run 32b's tree
+step exactly and was routed and signed off. Sign-off's port skew then failed in every
+functional mode at every corner. It holds each port register within 5% of the period,
+44.4 ps, of the mean arrival of all registers of its clock, and two levels up put the
+``clk`` port registers up to 80.6 ps before that mean::
+
+    fail port_skew/dec_on/SS/clk: 0.080647 ns (at most 0.044444), lane_data_q[95]$_DFF_P_/CLK at 0.2107, mean 0.2913; 184 of 189 port registers over
+    fail port_skew/dec_on/FF/clk: 0.048118 ns (at most 0.044444), lane_data_q[95]$_DFF_P_/CLK at 0.1388, mean 0.1869; 31 of 189 port registers over
+
+The step had been judged on the project's clock check alone, which reads the port
+registers against their own mean, and the sign-off window was not read before routing.
+With the one-level subtree, run 32 passed port skew at 29.0 ps, with the clock's mean at
+279.8 ps at SS. The tree builder balances the top's registers to the partition's
+insertion, so that mean is set by the partition, and only port registers between about
+235 and 270 ps meet both the sign-off window and the project's 270 ps. The one-level
+subtree spreads them over about 30 ps above that band, and the two-level one over about
+30 ps below it. The flow went back to run 32's subtree and root balance (commit a86367d),
+and the ``clock_insertion`` row stays in ``signoff/pending``. A shorter partition tree,
+such as the trunk below, would lower the mean and widen the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, SS
+     - run 32, one level
+     - run 34, two levels
+   * - ``clk`` mean arrival, all registers (ps)
+     - 279.8
+     - 291.3
+   * - ``clk`` port skew against that mean (ps)
+     - 29.0, pass
+     - 80.6, fail
+   * - ``VDD_AON`` drop
+     - 1.917%
+     - 1.914%
 
 Partition clock trunk, trials on run 24's netlist
 -------------------------------------------------

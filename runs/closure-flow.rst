@@ -61,3 +61,87 @@ sign-off run used the bench of commit 46fef43, without the reset, drain and wrap
 added after it, so its function figures are those of the earlier bench. The project's
 netlist and layout checks have not run on run 31, since the top built on its views (run
 32) had not finished.
+
+Whole make signoff of commit 1fb94f9, runs 33 and 34
+----------------------------------------------------
+
+``make signoff`` ran on a clean clone of commit d8f93a6 inside the project's folder,
+beside the locked limits, at the flow's 8 threads. While the partition was in detailed
+routing the clone was fast-forwarded to commit 1fb94f9, whose only flow change is the
+top's port-register subtree and ``axi_clk`` root balance in the tree step. The partition
+had passed its own tree step by then, and that step skips both for a level without
+``axi_clk`` or port-register subtree, so every file that the run read equals commit
+1fb94f9. The partition (run 33) took 120 minutes to its views and the top (run 34) 112
+minutes to its GDS, and the whole target ended after @@TOTAL@@ minutes.
+
+Run 33 repeated run 31 exactly. Its ECO gate and every sign-off figure equal run 31's, and
+with the lock check beside the locked limits and the recorded figures of run 31 it gave
+SIGNOFF PASS with 29 checks, and again under ``--release``::
+
+    eco check: setup 61.6 ps, hold 9.7 ps, slew violations 0, load violations 0
+    SIGNOFF PASS rs_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 34 repeated the tree step of trial 32b on run 32's placement and failed three sign-off
+checks. Port skew failed at every corner of the functional modes, as
+``runs/clock-trees.rst`` gives. ``VDD_AON`` read 1.914% against 1.9%, at the same buffer as
+run 32. ``record`` failed on the one figure that the top's changes since run 28 moved beyond its
+tolerance, the exception that ``dec_off`` gained when it began to hold the clamp enables at
+the isolation register's output::
+
+    fail exceptions: 12, recorded as 11 (within 0.02)
+    SIGNOFF FAIL trig_slice (not signed off): 27 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The drop on ``VDD_AON`` is no local fault of either tree. Sign-off's voltages on run 32
+show the always-on rails at about 10 mV, 1.4%, over a band from 80 to 140 um along the
+north half of the die, where the lane front and its four deskew SRAMs (1.2 mW each) sit
+between the ``VDD_AON`` bumps at 62 and 154 um on the north row and 111 um on the south
+row. The SRAM leaf buffers, held 8 um inside the north edge, add about 3 mV where they
+stand, and the worst node is the leaf of the lane 1 SRAM::
+
+    clkbuf_sram_5,VDD,M1,121.4460,63.9900,0.686582
+
+A fix needs more metal between those bumps and the band, for example wider M8 straps over
+the always-on region, which carry only power, or the leaves moved to where the band is
+lower. Neither has been tried, and the row stays in ``signoff/pending``.
+
+The project's checks ran on runs 33 and 34 as ``make signoff`` orders them, and the
+layout checks ran afterwards on run 32 with the scripts of the present commit. Flat timing
+of run 34 missed hold in ``shift`` at an AXI input, since its ``axi_clk`` port registers came
+earlier while the port budgets follow the clock's mean::
+
+    FAIL  hold shift slow: WNS -16.4 ps, TNS -389.1 ps, limit 0, worst from axi_wdata[29] to u_registers/wdata_q[29]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - project check
+     - run 32 with run 31
+     - run 34 with run 33
+   * - flat timing, setup SS and hold FF (ps)
+     - +62.8, +9.9
+     - fails, hold in ``shift`` -16.4
+   * - SLVT share, utilization
+     - pass
+     - pass
+   * - clock check, ``clk`` port registers at SS (ps)
+     - 250.8 to 277.2, fails
+     - 210.7 to 234.5, passes
+   * - ``VDD_AON`` top share
+     - 1.917%, fails
+     - 1.914%, fails
+   * - scan shift, four-state reset and decoder-off simulations
+     - not run
+     - pass
+   * - hand-off views and their check
+     - not run
+     - pass, 622 port slacks within 5.7 ps at SS and 6.4 ps at FF
+   * - failing cases of every check
+     - layout checks' refused
+     - refused
+
+The flow went back to run 32's subtree and root balance (commit a86367d), so the present
+top is that of run 32, which was signed off with run 31's partition and failed the drop on
+``VDD_AON``, ``levels`` and ``record``. Run 33 is the partition of the present commit,
+since the change back touches the top's tree step alone. No whole ``make signoff`` of
+commit a86367d has run, the hand-off views and the project's checks have not run on run
+32, and ``signoff run --release`` was not run on either top.

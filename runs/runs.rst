@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27 and 28 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 34 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -406,6 +406,28 @@ the extracted layout (setup at SS, hold at FF).
      - not run
      - not read
      - clock-trees
+   * - 33
+     - 1fb94f9
+     - rs_decoder
+     - GDS, ECO, whole ``make signoff``
+     - 57.6
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 6,829
+     - closure-flow
+   * - 34
+     - 1fb94f9
+     - trig_slice
+     - GDS, whole ``make signoff``
+     - 77.2
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 3,981
+     - closure-flow
 
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
@@ -462,4 +484,9 @@ since ``dec_off`` now holds the clamp enables at the isolation register's output
 other 26 checks passed. Runs 32a and 32b took run 32's placement through the tree step and
 global route with the port registers two levels up (``runs/clock-trees.rst``). Their
 timing figures are those of the top alone with the partition's model on global-route
-parasitics, and run 32b's changes went into the release run.
+parasitics, and run 32b's changes went into the whole ``make signoff``.
+
+Runs 33 and 34 are one whole ``make signoff`` of commit 1fb94f9 on a clean clone. Run 33
+repeated run 31 and passed sign-off with all 29 checks. Run 34 failed sign-off's port skew,
+the ``VDD_AON`` drop and ``record``, and the flow went back to run 32's tree step, so run 32
+is the top of the present commit.
