@@ -7,7 +7,11 @@ its lane front end to the north and the acquisition link to the south, takes its
 accesses from the west and its power control from the east. What is seen at the ports is
 given in "Interface of trig_slice". These notes give what the chip top must provide, what
 the block assumes of it and how far its views can be trusted. Every figure below comes from
-``rs_decoder`` run 24 and ``trig_slice`` run 28, the signed-off pair.
+``rs_decoder`` run 33, which ``make signoff`` built from commit 1fb94f9, and ``trig_slice``
+run 32 of commit 789d21a, unless a sentence names another run. The top is taken from run 32
+because the present flow builds it as run 32 did, on partition views identical to those of
+run 33. The partition passes its sign-off. The top does not, for the reasons given under
+"Open items".
 
 Hand-off views
 --------------
@@ -26,8 +30,8 @@ elsewhere). The target fails when any view cannot be written or read back. It al
      - content and source
    * - GDS
      - ``trig_slice.gds``
-     - the top's final GDS as sign-off read it, 115.5 MB. The target holds its cell
-       ``rs_decoder`` to the partition's final GDS (479,228 shapes, 662,557 instances) and
+     - the top's final GDS as sign-off read it, 115.1 MB. The target holds its cell
+       ``rs_decoder`` to the partition's final GDS (477,611 shapes, 661,698 instances) and
        to the place of ``u_dec`` in the routed top.
    * - LEF abstract
      - ``trig_slice.lef``
@@ -85,15 +89,15 @@ The block is 371.25 by 73.17 um and is placed R0, so that its pins face their ne
    * - north
      - M5
      - ``lane_data``, ``lane_valid``, ``rst_n``, ``clk``
-     - x 56.5 to 97.1, ``clk`` at 162.1
+     - x 59.9 to 97.8, ``clk`` at 162.1
    * - south
      - M5
      - ``trig_*``
-     - x 30.0 to 156.1
+     - x 37.3 to 157.6
    * - west
      - M4
      - AXI4-Lite, ``axi_clk``, ``scan_*``, ``test_mode``
-     - y 1.6 to 72.3
+     - y 1.4 to 72.3
    * - east
      - M6
      - ``dec_iso_en``, ``dec_rst_n``, ``dec_rail_good``
@@ -136,33 +140,33 @@ the pins' insertion delay. The registers at the ports lie within this range.
      - FF (ps)
    * - ``clk``
      - earliest
-     - 236.7
-     - 184.9
-     - 156.5
+     - 223.6
+     - 175.9
+     - 151.2
    * - ``clk``
      - latest
-     - 283.3
-     - 221.2
-     - 188.0
+     - 275.1
+     - 216.8
+     - 185.3
    * - ``axi_clk``
      - earliest
-     - 265.6
-     - 199.4
-     - 162.5
+     - 227.7
+     - 172.9
+     - 142.4
    * - ``axi_clk``
      - latest
-     - 294.5
-     - 220.9
-     - 183.9
+     - 297.5
+     - 222.8
+     - 181.6
 
 A chip register that exchanges data with the block is budgeted as if it were clocked with
 the block's port registers. The chip's tree must therefore reach the block's clock pins
-earlier than such registers by the block's insertion delay, about 260 ps for ``clk`` and
-280 ps for ``axi_clk`` at SS, and must treat each pin as a sink with that delay. The model
+earlier than such registers by the block's insertion delay, about 250 ps for ``clk`` and
+260 ps for ``axi_clk`` at SS, and must treat each pin as a sink with that delay. The clock
+pins load the chip's tree with 4.9 fF (``clk``) and 0.7 fF (``axi_clk``) at SS. The model
 assumes an ideal edge at the clock pins, so the transition of the chip's driver adds to the
 insertion delay. With a ``BUFx2`` driving the pins this was about 10 ps on ``clk`` and 4 ps
-on ``axi_clk`` at SS. The clock pins load the chip's tree with 4.9 fF (``clk``) and 0.7 fF
-(``axi_clk``) at SS.
+on ``axi_clk`` at SS on runs 24 and 28, whose clock pin loads were within 0.1 fF of these.
 
 In ``shift`` both clocks run at 100 MHz from the tester, so the divider must be bypassed or
 both pins driven from the tester's clock.
@@ -227,32 +231,33 @@ budgets. A chip top that times the block by its model counts the budget from the
 of the clock arrival range above instead.
 
 Most inputs load the chip's driver with about 1 fF. The east inputs, whose wires run over
-the partition to a repeater in its north band, load it with 13.1 fF (``dec_iso_en``),
-7.3 fF (``dec_rail_good``) and 3.1 fF (``dec_rst_n``), and ``scan_in`` with up to 20.9 fF,
-at SS. The model assumes an ideal edge at
-every input, so the chip's driver must be sized for these loads.
+the partition to a repeater in its north band, load it with 12.0 fF (``dec_iso_en``),
+8.1 fF (``dec_rail_good``) and 5.4 fF (``dec_rst_n``), and ``scan_in`` with up to 22.5 fF,
+at SS. The model assumes an ideal edge at every input, so the chip's driver must be sized
+for these loads.
 
 Timing model
 ------------
 
 The model is of mode ``dec_on``. It was written from both final netlists read flat with
-their parasitics, so the paths into and out of ``rs_decoder`` are its real ones. Reading the
-partition by its own model instead missed the scan paths through it by up to 57 ps,
-because that model assumes an ideal edge at the partition's pins. ``write_timing_model``
-sets the SDC's derates, port delays and loads aside, so the arcs are nominal delays.
+their parasitics, so the paths into and out of ``rs_decoder`` are its real ones. On runs 24
+and 28, reading the partition by its own model instead missed the scan paths through it by
+up to 57 ps, because that model assumes an ideal edge at the partition's pins.
+``write_timing_model`` sets the SDC's derates, port delays and loads aside, so the arcs are
+nominal delays.
 
 ``make handoff-check`` compares every port's setup and hold slack from the model, placed in
 a wrapper with the ``dec_on`` budgets, with flat timing of both final netlists. All 622
-slacks agree within 5.8 ps at SS and 6.1 ps at FF, against a tolerance of 10 ps that the
+slacks agree within 5.7 ps at SS and 6.4 ps at FF, against a tolerance of 10 ps that the
 specification derives. Three things are left out of the model by its kind, and the chip top
 must allow for them:
 
 - The setup and hold arcs at the inputs carry no derate. Flat timing with the 5% derates
-  has up to 27.0 ps less setup and 27.3 ps less hold slack at an input at SS (17.6 and
-  17.0 ps at FF). The chip top keeps that margin at the block's inputs.
+  has up to 37.3 ps less setup and 25.8 ps less hold slack at an input at SS (21.9 and
+  16.0 ps at FF). The chip top keeps that margin at the block's inputs.
 - Each output has one clock-to-output arc, its latest arrival, which also serves for hold.
-  An output's earliest arrival is up to 21.1 ps earlier at SS and 11.2 ps at FF, and on
-  ``scan_out``, where the clamps add a second path, 38.1 and 28.2 ps. The chip's hold
+  An output's earliest arrival is up to 21.0 ps earlier at SS and 10.6 ps at FF, and on
+  ``scan_out``, where the clamps add a second path, 46.8 and 30.9 ps. The chip's hold
   checks on the block's outputs must keep that margin.
 - ``rst_n`` gets a setup arc against ``clk`` from the maximum delay that bounds it, which
   is not a budget (see above).
@@ -413,261 +418,261 @@ into ``trig_slice_arcs.csv``.
    * - ``axi_araddr[15:0]``
      - hold
      - ``axi_clk``
-     - 100.9 to 170.5
-     - 93.6 to 137.9
-     - 89.5 to 122.2
+     - 122.7 to 136.7
+     - 102.2 to 111.0
+     - 90.6 to 97.3
    * - ``axi_araddr[15:0]``
      - setup
      - ``axi_clk``
-     - -122.8 to -26.8
-     - -110.3 to -49.4
-     - -101.6 to -61.4
+     - -88.4 to -74.9
+     - -83.7 to -74.8
+     - -77.9 to -71.4
    * - ``axi_aresetn``
      - hold
      - ``axi_clk``
-     - 142.4
-     - 124.7
-     - 115.3
+     - 156.9
+     - 129.1
+     - 115.0
    * - ``axi_aresetn``
      - setup
      - ``axi_clk``
-     - 0.1
-     - -30.0
-     - -44.1
+     - 421.0
+     - 292.1
+     - 219.2
    * - ``axi_arready``
      - clock to output
      - ``axi_clk``
-     - 405.6
-     - 299.4
-     - 241.0
+     - 471.8
+     - 335.2
+     - 259.2
    * - ``axi_arvalid``
      - hold
      - ``axi_clk``
-     - 96.7
-     - 89.9
-     - 86.2
+     - 133.2
+     - 109.0
+     - 96.2
    * - ``axi_arvalid``
      - setup
      - ``axi_clk``
-     - -22.2
-     - -45.3
-     - -58.3
+     - -84.1
+     - -81.4
+     - -76.7
    * - ``axi_awaddr[15:0]``
      - hold
      - ``axi_clk``
-     - 103.4 to 119.1
-     - 93.9 to 104.9
-     - 88.8 to 97.7
+     - 128.4 to 138.4
+     - 105.0 to 112.6
+     - 93.0 to 98.8
    * - ``axi_awaddr[15:0]``
      - setup
      - ``axi_clk``
-     - -41.6 to -29.0
-     - -60.9 to -50.1
-     - -69.7 to -61.0
+     - -89.6 to -78.8
+     - -84.9 to -77.1
+     - -79.1 to -73.6
    * - ``axi_awready``
      - clock to output
      - ``axi_clk``
-     - 411.7
-     - 304.5
-     - 245.5
+     - 460.2
+     - 327.4
+     - 253.8
    * - ``axi_awvalid``
      - hold
      - ``axi_clk``
-     - 120.7
-     - 105.9
-     - 98.4
+     - 134.3
+     - 110.1
+     - 97.1
    * - ``axi_awvalid``
      - setup
      - ``axi_clk``
-     - -43.2
-     - -62.0
-     - -70.4
+     - -85.7
+     - -82.6
+     - -77.6
    * - ``axi_bready``
      - hold
      - ``axi_clk``
-     - 135.3
-     - 120.3
-     - 111.0
+     - 176.2
+     - 136.9
+     - 118.6
    * - ``axi_bready``
      - setup
      - ``axi_clk``
-     - -60.6
-     - -69.5
-     - -73.9
+     - -120.0
+     - -101.2
+     - -89.3
    * - ``axi_bresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 422.1
-     - 309.6
-     - 248.1
+     - 350.4
+     - 257.1
+     - 205.3
    * - ``axi_bvalid``
      - clock to output
      - ``axi_clk``
-     - 446.6
-     - 330.9
-     - 267.2
+     - 418.6
+     - 303.7
+     - 238.6
    * - ``axi_clk``
      - latest clock arrival
      - 
-     - 294.5
-     - 220.9
-     - 183.9
+     - 297.5
+     - 222.8
+     - 181.6
    * - ``axi_clk``
      - earliest clock arrival
      - 
-     - 265.6
-     - 199.4
-     - 162.5
+     - 227.7
+     - 172.9
+     - 142.4
    * - ``axi_rdata[31:0]``
      - clock to output
      - ``axi_clk``
-     - 450.1 to 492.3
-     - 327.3 to 357.1
-     - 260.4 to 282.3
+     - 399.9 to 456.7
+     - 289.2 to 329.2
+     - 228.1 to 259.2
    * - ``axi_rready``
      - hold
      - ``axi_clk``
-     - 145.6
-     - 122.7
-     - 111.9
+     - 170.7
+     - 133.9
+     - 116.5
    * - ``axi_rready``
      - setup
      - ``axi_clk``
-     - -61.2
-     - -70.5
-     - -73.9
+     - -118.0
+     - -100.9
+     - -89.3
    * - ``axi_rresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 451.9
-     - 330.8
-     - 262.8
+     - 387.0
+     - 281.8
+     - 222.5
    * - ``axi_rvalid``
      - clock to output
      - ``axi_clk``
-     - 441.0
-     - 322.6
-     - 257.0
+     - 419.8
+     - 305.0
+     - 241.1
    * - ``axi_wdata[31:0]``
      - hold
      - ``axi_clk``
-     - 83.1 to 177.0
-     - 81.0 to 140.6
-     - 79.5 to 121.8
+     - 120.7 to 141.5
+     - 101.7 to 115.2
+     - 91.5 to 101.2
    * - ``axi_wdata[31:0]``
      - setup
      - ``axi_clk``
-     - -129.0 to -10.1
-     - -113.6 to -36.3
-     - -102.0 to -52.2
+     - -92.7 to -74.7
+     - -87.5 to -73.4
+     - -81.4 to -72.3
    * - ``axi_wready``
      - clock to output
      - ``axi_clk``
-     - 407.0
-     - 301.3
-     - 243.3
+     - 460.9
+     - 327.7
+     - 253.9
    * - ``axi_wstrb[3:0]``
      - hold
      - ``axi_clk``
-     - 105.2 to 114.6
-     - 91.4 to 101.3
-     - 83.8 to 94.5
+     - 130.2 to 140.6
+     - 106.0 to 114.4
+     - 93.4 to 100.3
    * - ``axi_wstrb[3:0]``
      - setup
      - ``axi_clk``
-     - -37.3 to -29.2
-     - -57.4 to -48.8
-     - -66.3 to -56.7
+     - -91.5 to -80.9
+     - -86.4 to -78.3
+     - -80.6 to -74.0
    * - ``axi_wvalid``
      - hold
      - ``axi_clk``
-     - 109.9
-     - 99.4
-     - 93.7
+     - 135.0
+     - 110.2
+     - 96.9
    * - ``axi_wvalid``
      - setup
      - ``axi_clk``
-     - -35.0
-     - -55.7
-     - -65.9
+     - -86.1
+     - -82.3
+     - -77.4
    * - ``clk``
      - latest clock arrival
      - 
-     - 283.3
-     - 221.2
-     - 188.0
+     - 275.1
+     - 216.8
+     - 185.3
    * - ``clk``
      - earliest clock arrival
      - 
-     - 236.7
-     - 184.9
-     - 156.5
+     - 223.6
+     - 175.9
+     - 151.2
    * - ``dec_iso_en``
      - hold
      - ``clk``
-     - 200.5
-     - 144.9
-     - 117.7
+     - 202.4
+     - 153.8
+     - 132.1
    * - ``dec_iso_en``
      - setup
      - ``clk``
-     - -155.1
-     - -115.4
-     - -92.2
+     - -155.7
+     - -122.3
+     - -104.4
    * - ``dec_rail_good``
      - hold
      - ``clk``
-     - 197.7
-     - 140.8
-     - 113.2
+     - 201.7
+     - 153.6
+     - 131.4
    * - ``dec_rail_good``
      - setup
      - ``clk``
-     - -146.8
-     - -107.3
-     - -84.8
+     - -153.1
+     - -120.6
+     - -102.6
    * - ``dec_rst_n``
      - hold
      - ``clk``
-     - 156.0
-     - 120.5
-     - 106.0
+     - 159.2
+     - 128.6
+     - 117.6
    * - ``dec_rst_n``
      - setup
      - ``clk``
-     - -118.2
-     - -96.9
-     - -84.9
+     - -114.4
+     - -100.6
+     - -93.9
    * - ``lane_data[127:0]``
      - hold
      - ``clk``
-     - 66.0 to 152.2
-     - 72.4 to 128.0
-     - 75.7 to 116.2
+     - 110.2 to 143.8
+     - 100.2 to 126.4
+     - 96.8 to 119.3
    * - ``lane_data[127:0]``
      - setup
      - ``clk``
-     - -104.3 to 7.9
-     - -100.8 to -28.0
-     - -96.5 to -48.6
+     - -92.8 to -62.9
+     - -96.2 to -71.1
+     - -96.9 to -76.5
    * - ``lane_valid[3:0]``
      - hold
      - ``clk``
-     - 103.8 to 115.9
-     - 95.3 to 103.2
-     - 93.2 to 98.3
+     - 83.2 to 106.2
+     - 81.1 to 100.5
+     - 82.7 to 100.4
    * - ``lane_valid[3:0]``
      - setup
      - ``clk``
-     - -67.1 to -56.0
-     - -75.5 to -68.6
-     - -77.9 to -73.4
+     - -53.2 to -34.2
+     - -68.5 to -51.3
+     - -77.3 to -61.7
    * - ``rst_n``
      - setup
      - ``clk``
-     - -228.1
-     - -181.2
-     - -156.6
+     - -218.9
+     - -175.0
+     - -152.1
    * - ``scan_en``
      - none
      - 
@@ -677,39 +682,39 @@ into ``trig_slice_arcs.csv``.
    * - ``scan_in[7:0]``
      - hold
      - ``axi_clk``
-     - 112.5
-     - 97.8
-     - 89.1
+     - 144.6
+     - 113.9
+     - 100.9
    * - ``scan_in[7:0]``
      - hold
      - ``clk``
-     - -7.8 to 190.2
-     - -0.8 to 146.7
-     - 11.0 to 128.4
+     - 0.7 to 213.5
+     - 5.4 to 166.9
+     - 14.6 to 142.5
    * - ``scan_in[7:0]``
      - setup
      - ``axi_clk``
-     - -34.4
-     - -51.9
-     - -57.7
+     - -92.9
+     - -84.8
+     - -79.6
    * - ``scan_in[7:0]``
      - setup
      - ``clk``
-     - -160.4 to 51.1
-     - -120.0 to 36.3
-     - -108.2 to 18.9
+     - -176.5 to 43.1
+     - -139.4 to 28.8
+     - -121.8 to 13.9
    * - ``scan_out[7:0]``
      - clock to output
      - ``axi_clk``
-     - 384.8
-     - 286.7
-     - 232.3
+     - 336.4
+     - 247.9
+     - 198.5
    * - ``scan_out[7:0]``
      - clock to output
      - ``clk``
-     - 347.5 to 580.4
-     - 263.1 to 439.3
-     - 216.6 to 363.7
+     - 337.5 to 588.7
+     - 259.7 to 434.9
+     - 217.7 to 354.7
    * - ``test_mode``
      - none
      - 
@@ -719,51 +724,51 @@ into ``trig_slice_arcs.csv``.
    * - ``trig_block[6:0]``
      - clock to output
      - ``clk``
-     - 395.8 to 414.6
-     - 294.5 to 305.1
-     - 238.1 to 245.5
+     - 375.6 to 397.3
+     - 285.0 to 295.6
+     - 235.1 to 243.1
    * - ``trig_cause``
      - clock to output
      - ``clk``
-     - 398.4
-     - 295.1
-     - 238.7
+     - 398.6
+     - 301.7
+     - 248.6
    * - ``trig_fec_cause[1:0]``
      - clock to output
      - ``clk``
-     - 368.9 to 414.5
-     - 275.6 to 304.5
-     - 224.5 to 244.6
+     - 380.4 to 386.6
+     - 282.2 to 286.6
+     - 229.3 to 232.6
    * - ``trig_fec_count[4:0]``
      - clock to output
      - ``clk``
-     - 418.3 to 436.0
-     - 308.3 to 321.2
-     - 247.7 to 258.6
+     - 374.5 to 409.3
+     - 286.8 to 310.0
+     - 235.5 to 255.4
    * - ``trig_fec_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 393.9 to 408.3
-     - 292.6 to 302.1
-     - 236.7 to 243.7
+     - 394.3 to 407.3
+     - 298.4 to 307.5
+     - 247.0 to 254.0
    * - ``trig_fec_strobe``
      - clock to output
      - ``clk``
-     - 484.7
-     - 355.4
-     - 282.0
+     - 496.2
+     - 362.8
+     - 288.9
    * - ``trig_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 392.8 to 405.7
-     - 292.4 to 300.0
-     - 236.6 to 243.2
+     - 388.6 to 403.0
+     - 292.9 to 304.3
+     - 241.8 to 251.8
    * - ``trig_strobe``
      - clock to output
      - ``clk``
-     - 482.5
-     - 349.4
-     - 277.3
+     - 373.4
+     - 280.0
+     - 228.6
 
 .. end of the generated table
 
@@ -789,6 +794,18 @@ Open items
 - OpenROAD reads only the domains and isolation of the UPF. The supply network is checked
   by the project's own script, and no tool checks on the netlist that every ``rs_decoder``
   output passes a clamp.
-- The project's own clock check reads the insertion of the top's clocks at SS above its
-  270 ps reading, as the README lists. The chip's tree must allow for the insertion that
-  the model gives.
+- The project's own clock check fails on run 32. It reads the ``clk`` port registers at
+  250.8 to 277.2 ps at SS against its 270 ps, and the ``axi_clk`` ones at 236.8 to 247.1 ps.
+  The check counts the transition of the SDC's driver at the clock pins, which the model
+  leaves out. The block's other registers reach up to the latest arrival under "Clocks", so
+  the chip's tree must allow for the whole range that the model gives.
+- Run 32 passes 26 checks of its sign-off and fails three. The static drop on ``VDD_AON`` is
+  1.917% against the top's share of 1.9%, and the project's IR check per rail fails on the
+  same figure. ``levels`` failed because the partition's report of that time read a failed
+  ``record``, which run 33 now passes. The run's record states 11 timing exceptions where the
+  run has 12, since ``dec_off`` now holds the clamp enables at the isolation register's
+  output. Port skew passes, with the ``clk`` port registers within 29.0 ps of the mean arrival
+  of all ``clk`` registers, 279.8 ps at SS, against a limit of 44.4 ps. The port registers
+  must therefore arrive between about 235 and 270 ps at SS to meet both that limit and the
+  project's clock check. Run 34, which took them two levels up the clock tree, met the
+  270 ps but failed sign-off's port skew, since they led the mean by up to 80.6 ps.

@@ -72,7 +72,7 @@ top's port-register subtree and ``axi_clk`` root balance in the tree step. The p
 had passed its own tree step by then, and that step skips both for a level without
 ``axi_clk`` or port-register subtree, so every file that the run read equals commit
 1fb94f9. The partition (run 33) took 120 minutes to its views and the top (run 34) 112
-minutes to its GDS, and the whole target ended after @@TOTAL@@ minutes.
+minutes to its GDS, and the whole target ended after 285 minutes.
 
 Run 33 repeated run 31 exactly. Its ECO gate and every sign-off figure equal run 31's, and
 with the lock check beside the locked limits and the recorded figures of run 31 it gave
@@ -104,8 +104,8 @@ A fix needs more metal between those bumps and the band, for example wider M8 st
 the always-on region, which carry only power, or the leaves moved to where the band is
 lower. Neither has been tried, and the row stays in ``signoff/pending``.
 
-The project's checks ran on runs 33 and 34 as ``make signoff`` orders them, and the
-layout checks ran afterwards on run 32 with the scripts of the present commit. Flat timing
+The project's checks ran on runs 33 and 34 as ``make signoff`` orders them, and afterwards
+on run 32 with the scripts of the present commit, each by its own make target. Flat timing
 of run 34 missed hold in ``shift`` at an AXI input, since its ``axi_clk`` port registers came
 earlier while the port budgets follow the clock's mean::
 
@@ -130,11 +130,11 @@ earlier while the port budgets follow the clock's mean::
      - 1.917%, fails
      - 1.914%, fails
    * - scan shift, four-state reset and decoder-off simulations
-     - not run
+     - pass
      - pass
    * - hand-off views and their check
-     - not run
      - pass, 622 port slacks within 5.7 ps at SS and 6.4 ps at FF
+     - pass, the same
    * - failing cases of every check
      - layout checks' refused
      - refused
@@ -143,5 +143,6 @@ The flow went back to run 32's subtree and root balance (commit a86367d), so the
 top is that of run 32, which was signed off with run 31's partition and failed the drop on
 ``VDD_AON``, ``levels`` and ``record``. Run 33 is the partition of the present commit,
 since the change back touches the top's tree step alone. No whole ``make signoff`` of
-commit a86367d has run, the hand-off views and the project's checks have not run on run
-32, and ``signoff run --release`` was not run on either top.
+commit a86367d has run, run 32 was signed off with the bench of commit 789d21a, and
+``signoff run --release`` ran on the partition alone. On run 34 it was started beside the
+plain run and stopped once that had failed, and on run 32 it was not run.

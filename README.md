@@ -26,7 +26,8 @@ at every level and every project script passing in one `make signoff`.
   `record`, so `levels` would pass, but the top has not been signed off again.
 - Two project checks fail on run 32. The clock check reads the `clk` port registers up to
   277.2 ps against 270 ps, and the IR check per rail repeats sign-off's `VDD_AON` miss. Flat
-  timing, the SLVT share, utilization and the flat decoder drop pass.
+  timing, the SLVT share, utilization, the flat decoder drop, the scan shift and final-netlist
+  simulations and the hand-off view check pass.
 
 Run 34, the top of the same whole `make signoff`, had its port registers two clock levels
 up. It met the project's 270 ps but failed sign-off's port skew, since sign-off holds them
@@ -40,7 +41,7 @@ earlier runs are in `runs/history.rst`.
 
 Partition figures come from run 33 (commit 1fb94f9) and top figures from run 32 (commit 789d21a,
 whose flow for the top equals the present one), flat timing and the project's layout checks
-of run 32 with the scripts of the present commit.
+of run 32 with the scripts of the present commit, run after it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,7 +52,7 @@ of run 32 with the scripts of the present commit.
 | latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run | bench |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
 | SLVT share | at most 35% of cells | 18.3% top, 27.8% partition, 24.3% together | `flow/checks/slvt_share.tcl` |
-| final-netlist simulations | pass | not run on run 32; pass on runs 33 and 34 | `make netlist-checks` |
+| final-netlist simulations | pass | pass on runs 32 and 33: decoder off with its outputs unknown, reset and release against the model, BIST on all ten macros | `make netlist-checks` |
 | die area at freeze | at most 27,165 um2 top and 14,537 um2 partition | 371.25 by 73.17 um (27,164 um2) and 208.008 by 69.882 um (14,536 um2) | sign-off `goals` |
 | insertion delay at the top's port registers, a project figure (specification, section "Clocks") | 270 ps at every corner | `clk` 250.8 to 277.2 ps at SS, open; `axi_clk` 236.8 to 247.1 ps; at most 190.7 ps at FF | `flow/checks/clocks.tcl` |
 
@@ -72,12 +73,12 @@ corner.
 | `signoff run` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF FAIL: 26 passed, `ir`, `levels` and `record` failed |
 | worst slew, and clock-pin slew at TT | 287.6 ps, 28.7 ps | 286.7 ps, 26.1 ps |
 | power at the workload | 42.7 mW | 106.6 mW with the partition |
-| scan shift through every chain, decoder on and off | pass, 4 chains | not run; pass on run 34, 8 chains |
-| four-state reset check, decoder-off simulation | pass | not run; pass on run 34, all 150 clamp outputs known |
+| scan shift through every chain, decoder on and off | pass, 4 chains | pass, 8 chains |
+| four-state reset check, decoder-off simulation | pass | pass, all 150 clamp outputs known |
 | flat timing, SLVT share, utilization | pass | pass |
 | IR per rail (`flow/checks/ir_per_rail.tcl`) | pass | fails on the top's share of `VDD_AON` |
 | clock check (`flow/checks/clocks.tcl`) | reported only | fails at SS on the `clk` port registers |
-| hand-off views and their check | | not run; pass on run 34, every port slack within the tolerance |
+| hand-off views and their check | | pass, 622 port slacks within 5.7 ps at SS and 6.4 ps at FF of flat timing |
 
 The bench and mutants were judged by sign-off in run 33 and run 34 with the bench of the
 present commit, eleven runs at the top, the same runs through the top for the partition,
@@ -122,8 +123,8 @@ Not yet shown by a run:
 - No whole `make signoff` of the present commit has run. Run 32 was built from a clone of
   commit 789d21a, whose flow for the top equals the present one, and signed off with the
   bench of that commit.
-- The final-netlist simulations and the hand-off views and their check have not run on run
-  32. They passed on runs 33 and 34.
+- The project's checks, the final-netlist simulations and the hand-off views of run 32 ran
+  afterwards with the scripts of the present commit, each by its own make target.
 - Release 1.0 is not tagged, since the top is not signed off.
 
 Weaknesses seen and not yet answered:
@@ -139,8 +140,7 @@ Weaknesses seen and not yet answered:
 - The timing model of the hand-off carries no derate on its input arcs, keeps only the
   latest clock-to-output arc of each output and assumes an ideal edge at its clock pins.
   OpenROAD's `read_upf` stops at the UPF's supply commands, so the hand-off target checks
-  those names with a script of its own (`doc/integration.rst`). The integration notes still
-  give the figures of runs 24 and 28.
+  those names with a script of its own (`doc/integration.rst`).
 - Finding R4 (isolation registers out of the chains) is covered by the scan shift
   simulation on the final netlists only.
 - The top's VSS join draws every always-on M8 VSS segment on to the partition's edge, so
@@ -166,7 +166,7 @@ KLayout, Python 3.11, tclsh, GNU Make 4.4, and ImageMagick for `make pictures`.
 
 The test command took 23.9 minutes on a clean clone of commit 2c7ce8b, on eight threads of
 a machine shared with other runs, and 23.2 minutes on a clean clone of commit 1c069c2 with
-the longer bench. The whole `make signoff` of commit 1fb94f9 took @@MSTIME@@ minutes on a clean
+the longer bench. The whole `make signoff` of commit 1fb94f9 took 285 minutes on a clean
 clone: 120 minutes to the partition's views, 112 minutes for the top's layout beside the
 partition's sign-off, then the top's sign-off and the project's checks. Build products go to `build/`. The documents are `doc/specification.rst`,
 `doc/interface.rst`, `doc/integration.rst` and `doc/design_review.rst`, and the run records
