@@ -37,6 +37,22 @@ and the two readings leave a band of about 235 to 270 ps that neither tree meets
 (`runs/clock-trees.rst`). The record of both runs is in `runs/closure-flow.rst`, and
 earlier runs are in `runs/history.rst`.
 
+## Closed
+
+- The partition is signed off with every check and its `record`, also under `--release`
+  (run 33).
+- The reset during an AXI write (finding V1): the slave drops a write at the first edge of
+  `axi_aresetn`, and the resets run covers every reset in each cycle of every transfer
+  between the clocks, on the RTL and on the final netlists of run 32.
+- The outlines are fixed figures, held by the die-area goals of the locked limits.
+- `dec_off` times no path out of `u_dec`, and the flow spends no setup repair on `scan_en`.
+- The clock readings are restated in the specification, and the `axi_clk` port registers
+  meet 270 ps (247.1 ps at SS on run 32).
+- The top's mutants 19 and 98 and the partition's 8, 94 and 109 are caught, and the top's 16
+  and the partition's 9 and 95 are proved unobservable.
+- The test command runs in about 23 minutes, and the hand-off views are written and checked
+  by `make handoff` and `make handoff-check`.
+
 ## Targets
 
 Partition figures come from run 33 (commit 1fb94f9) and top figures from run 32 (commit 789d21a,
