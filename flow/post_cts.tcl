@@ -16,6 +16,12 @@ dict for {key iterms} $sram_pins {
   incr count
 }
 
+# SRAM leaf buffers onto a strap of the supply that a level names
+if {[info exists ::env(SRAM_LEAF_STRAP)]} {
+  source $::env(FLOW_SCRIPTS)/leaf_strap.tcl
+  sram_leaves_onto_straps $::env(SRAM_LEAF_STRAP)
+}
+
 # root buffer at each clock port
 # The ports sit at a corner of each level, up to 150 um of wire from the tree's root.
 # Driven straight from the port, that wire took 80 ps and gave the root buffers a

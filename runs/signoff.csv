@@ -23,7 +23,7 @@ trig_slice,cell_area_um2,3959.26
 trig_slice,core_area_um2,26285.8
 trig_slice,die_area_um2,27164.4
 trig_slice,excepted_endpoints,8
-trig_slice,exceptions,11
+trig_slice,exceptions,12
 trig_slice,hold_slack_ns,0.009159
 trig_slice,max_delays_ns,10.8889
 trig_slice,period_ns,0.888889

@@ -51,6 +51,11 @@ export LEAF_PULL_UM = 10
 export SRAM_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
 export SRAM_LEAF_EDGE_UM = 8
 
+# Each SRAM leaf buffer then straddles the nearest always-on M5 strap, since one that
+# stood between a macro's halo and the first strap set the top's worst drop on run 32
+# (flow/leaf_strap.tcl).
+export SRAM_LEAF_STRAP = VDD_AON
+
 # The top's clock gates and SRAM leaves are balanced to between 18 ps before and 12 ps
 # after their clock's free tree (flow/post_cts.tcl).
 export CLOCK_GATE_EARLY_PS = 18
