@@ -99,7 +99,7 @@ proc toward {net x y fraction} {
 }
 
 # Each clock's port registers get a subtree of three levels under the net four levels
-# above their leaves: a root buffer beside that net's driver, a branch for every 24
+# above their leaves: a root for every 12 branches at their centre, a branch for every 24
 # registers within 40 um, placed most of the way to them, and a leaf for every eight
 # within 20 um. The tree builder's path below that net has four levels, so the port
 # registers arrive about one level ahead of the rest, and the net takes a single load.
@@ -120,15 +120,27 @@ proc port_register_tree {} {
   set leaves 0
   dict for {tap_name items} $taps {
     set tap [$block findNet $tap_name]
-    lassign [[net_driver $tap] getLocation] x y
-    set root [clock_buffer BUFx16f_ASAP7_75t_SL port_root_$roots $tap [expr {$x + $units}] $y]
-    incr roots
+    set parts {}
     foreach part [split_registers $items 24 [expr {40 * $units}]] {
-      set branch [clock_buffer BUFx16f_ASAP7_75t_SL port_branch_$branches $root {*}[toward $root {*}[centre $part] 0.7]]
-      incr branches
-      foreach cluster [split_registers $part 8 [expr {20 * $units}]] {
-        hang_registers $cluster [clock_buffer BUFx8_ASAP7_75t_SL port_leaf_$leaves $branch {*}[centre $cluster]]
-        incr leaves
+      lappend parts [list $part {*}[centre $part]]
+    }
+
+    # Run 32's clk root drove 16 branches over 130 um from beside the tap net's driver,
+    # and its far branches got a 99 ps edge and arrived 25 ps after the near ones at SS.
+    # A root now serves at most 12 branches, split by place, and stands at their centre.
+    # On run 32's placement this took the spread of the clk port registers on a global
+    # route from 29.9 to 17.7 ps.
+    foreach group [split_registers $parts 12 [expr {1000 * $units}]] {
+      set root [clock_buffer BUFx16f_ASAP7_75t_SL port_root_$roots $tap {*}[centre $group]]
+      incr roots
+      foreach entry $group {
+        set part [lindex $entry 0]
+        set branch [clock_buffer BUFx16f_ASAP7_75t_SL port_branch_$branches $root {*}[toward $root {*}[centre $part] 0.7]]
+        incr branches
+        foreach cluster [split_registers $part 8 [expr {20 * $units}]] {
+          hang_registers $cluster [clock_buffer BUFx8_ASAP7_75t_SL port_leaf_$leaves $branch {*}[centre $cluster]]
+          incr leaves
+        }
       }
     }
   }
