@@ -7,11 +7,8 @@ its lane front end to the north and the acquisition link to the south, takes its
 accesses from the west and its power control from the east. What is seen at the ports is
 given in "Interface of trig_slice". These notes give what the chip top must provide, what
 the block assumes of it and how far its views can be trusted. Every figure below comes from
-``rs_decoder`` run 33, which ``make signoff`` built from commit 1fb94f9, and ``trig_slice``
-run 32 of commit 789d21a, unless a sentence names another run. The top is taken from run 32
-because the present flow builds it as run 32 did, on partition views identical to those of
-run 33. The partition passes its sign-off. The top does not, for the reasons given under
-"Open items".
+runs 35 (``rs_decoder``) and 36 (``trig_slice``), the whole ``make signoff`` of commit
+98fad3f, unless a sentence names another run. Both levels pass their sign-off.
 
 Hand-off views
 --------------
@@ -140,29 +137,29 @@ the pins' insertion delay. The registers at the ports lie within this range.
      - FF (ps)
    * - ``clk``
      - earliest
-     - 223.6
-     - 175.9
-     - 151.2
+     - 211.2
+     - 166.4
+     - 142.9
    * - ``clk``
      - latest
-     - 275.1
-     - 216.8
-     - 185.3
+     - 280.5
+     - 220.5
+     - 188.6
    * - ``axi_clk``
      - earliest
-     - 227.7
-     - 172.9
-     - 142.4
+     - 232.4
+     - 177.4
+     - 147.1
    * - ``axi_clk``
      - latest
-     - 297.5
-     - 222.8
-     - 181.6
+     - 298.2
+     - 223.5
+     - 182.2
 
 A chip register that exchanges data with the block is budgeted as if it were clocked with
 the block's port registers. The chip's tree must therefore reach the block's clock pins
-earlier than such registers by the block's insertion delay, about 250 ps for ``clk`` and
-260 ps for ``axi_clk`` at SS, and must treat each pin as a sink with that delay. The clock
+earlier than such registers by the block's insertion delay at its port registers, about
+245 ps for both clocks at SS, and must treat each pin as a sink with that delay. The clock
 pins load the chip's tree with 4.9 fF (``clk``) and 0.7 fF (``axi_clk``) at SS. The model
 assumes an ideal edge at the clock pins, so the transition of the chip's driver adds to the
 insertion delay. With a ``BUFx2`` driving the pins this was about 10 ps on ``clk`` and 4 ps
@@ -248,15 +245,15 @@ nominal delays.
 
 ``make handoff-check`` compares every port's setup and hold slack from the model, placed in
 a wrapper with the ``dec_on`` budgets, with flat timing of both final netlists. All 622
-slacks agree within 5.7 ps at SS and 6.4 ps at FF, against a tolerance of 10 ps that the
+slacks agree within 5.6 ps at SS and 6.3 ps at FF, against a tolerance of 10 ps that the
 specification derives. Three things are left out of the model by its kind, and the chip top
 must allow for them:
 
-- The setup and hold arcs at the inputs carry no derate. Flat timing with the 5% derates
-  has up to 37.3 ps less setup and 25.8 ps less hold slack at an input at SS (21.9 and
+- The setup and hold arcs at the inputs carry no derate. On run 32, flat timing with the 5%
+  derates had up to 37.3 ps less setup and 25.8 ps less hold slack at an input at SS (21.9 and
   16.0 ps at FF). The chip top keeps that margin at the block's inputs.
 - Each output has one clock-to-output arc, its latest arrival, which also serves for hold.
-  An output's earliest arrival is up to 21.0 ps earlier at SS and 10.6 ps at FF, and on
+  On run 32 an output's earliest arrival was up to 21.0 ps earlier at SS and 10.6 ps at FF, and on
   ``scan_out``, where the clamps add a second path, 46.8 and 30.9 ps. The chip's hold
   checks on the block's outputs must keep that margin.
 - ``rst_n`` gets a setup arc against ``clk`` from the maximum delay that bounds it, which
@@ -418,261 +415,261 @@ into ``trig_slice_arcs.csv``.
    * - ``axi_araddr[15:0]``
      - hold
      - ``axi_clk``
-     - 122.7 to 136.7
-     - 102.2 to 111.0
-     - 90.6 to 97.3
+     - 131.3 to 144.9
+     - 109.0 to 118.4
+     - 97.4 to 104.7
    * - ``axi_araddr[15:0]``
      - setup
      - ``axi_clk``
-     - -88.4 to -74.9
-     - -83.7 to -74.8
-     - -77.9 to -71.4
+     - -95.5 to -82.5
+     - -90.2 to -81.7
+     - -84.3 to -77.6
    * - ``axi_aresetn``
      - hold
      - ``axi_clk``
-     - 156.9
-     - 129.1
-     - 115.0
+     - 157.9
+     - 129.9
+     - 115.8
    * - ``axi_aresetn``
      - setup
      - ``axi_clk``
-     - 421.0
-     - 292.1
-     - 219.2
+     - 411.6
+     - 286.4
+     - 215.1
    * - ``axi_arready``
      - clock to output
      - ``axi_clk``
-     - 471.8
-     - 335.2
-     - 259.2
+     - 477.5
+     - 340.4
+     - 264.5
    * - ``axi_arvalid``
      - hold
      - ``axi_clk``
-     - 133.2
-     - 109.0
-     - 96.2
+     - 140.7
+     - 115.6
+     - 102.9
    * - ``axi_arvalid``
      - setup
      - ``axi_clk``
-     - -84.1
-     - -81.4
-     - -76.7
+     - -90.5
+     - -87.1
+     - -82.4
    * - ``axi_awaddr[15:0]``
      - hold
      - ``axi_clk``
-     - 128.4 to 138.4
-     - 105.0 to 112.6
-     - 93.0 to 98.8
+     - 136.5 to 145.9
+     - 112.3 to 119.3
+     - 100.3 to 105.5
    * - ``axi_awaddr[15:0]``
      - setup
      - ``axi_clk``
-     - -89.6 to -78.8
-     - -84.9 to -77.1
-     - -79.1 to -73.6
+     - -96.1 to -85.9
+     - -90.8 to -83.5
+     - -85.0 to -80.0
    * - ``axi_awready``
      - clock to output
      - ``axi_clk``
-     - 460.2
-     - 327.4
-     - 253.8
+     - 468.1
+     - 334.4
+     - 260.7
    * - ``axi_awvalid``
      - hold
      - ``axi_clk``
-     - 134.3
-     - 110.1
-     - 97.1
+     - 142.1
+     - 116.9
+     - 103.9
    * - ``axi_awvalid``
      - setup
      - ``axi_clk``
-     - -85.7
-     - -82.6
-     - -77.6
+     - -92.4
+     - -88.6
+     - -83.5
    * - ``axi_bready``
      - hold
      - ``axi_clk``
-     - 176.2
-     - 136.9
-     - 118.6
+     - 183.6
+     - 143.5
+     - 125.3
    * - ``axi_bready``
      - setup
      - ``axi_clk``
-     - -120.0
-     - -101.2
-     - -89.3
+     - -125.3
+     - -105.6
+     - -93.7
    * - ``axi_bresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 350.4
-     - 257.1
-     - 205.3
+     - 358.5
+     - 264.3
+     - 212.6
    * - ``axi_bvalid``
      - clock to output
      - ``axi_clk``
-     - 418.6
-     - 303.7
-     - 238.6
+     - 425.8
+     - 309.9
+     - 244.5
    * - ``axi_clk``
      - latest clock arrival
      - 
-     - 297.5
-     - 222.8
-     - 181.6
+     - 298.2
+     - 223.5
+     - 182.2
    * - ``axi_clk``
      - earliest clock arrival
      - 
-     - 227.7
-     - 172.9
-     - 142.4
+     - 232.4
+     - 177.4
+     - 147.1
    * - ``axi_rdata[31:0]``
      - clock to output
      - ``axi_clk``
-     - 399.9 to 456.7
-     - 289.2 to 329.2
-     - 228.1 to 259.2
+     - 401.9 to 458.0
+     - 289.8 to 329.5
+     - 228.7 to 259.2
    * - ``axi_rready``
      - hold
      - ``axi_clk``
-     - 170.7
-     - 133.9
-     - 116.5
+     - 177.6
+     - 139.8
+     - 122.1
    * - ``axi_rready``
      - setup
      - ``axi_clk``
-     - -118.0
-     - -100.9
-     - -89.3
+     - -120.7
+     - -102.1
+     - -90.9
    * - ``axi_rresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 387.0
-     - 281.8
-     - 222.5
+     - 395.1
+     - 288.5
+     - 228.7
    * - ``axi_rvalid``
      - clock to output
      - ``axi_clk``
-     - 419.8
-     - 305.0
-     - 241.1
+     - 420.4
+     - 305.2
+     - 241.2
    * - ``axi_wdata[31:0]``
      - hold
      - ``axi_clk``
-     - 120.7 to 141.5
-     - 101.7 to 115.2
-     - 91.5 to 101.2
+     - 117.9 to 146.2
+     - 100.0 to 119.1
+     - 91.4 to 105.0
    * - ``axi_wdata[31:0]``
      - setup
      - ``axi_clk``
-     - -92.7 to -74.7
-     - -87.5 to -73.4
-     - -81.4 to -72.3
+     - -97.0 to -73.6
+     - -91.1 to -71.5
+     - -84.9 to -71.6
    * - ``axi_wready``
      - clock to output
      - ``axi_clk``
-     - 460.9
-     - 327.7
-     - 253.9
+     - 469.2
+     - 335.1
+     - 261.3
    * - ``axi_wstrb[3:0]``
      - hold
      - ``axi_clk``
-     - 130.2 to 140.6
-     - 106.0 to 114.4
-     - 93.4 to 100.3
+     - 137.0 to 145.3
+     - 112.0 to 118.3
+     - 99.4 to 104.1
    * - ``axi_wstrb[3:0]``
      - setup
      - ``axi_clk``
-     - -91.5 to -80.9
-     - -86.4 to -78.3
-     - -80.6 to -74.0
+     - -95.8 to -86.8
+     - -90.1 to -83.8
+     - -84.0 to -79.4
    * - ``axi_wvalid``
      - hold
      - ``axi_clk``
-     - 135.0
-     - 110.2
-     - 96.9
+     - 143.0
+     - 117.4
+     - 104.0
    * - ``axi_wvalid``
      - setup
      - ``axi_clk``
-     - -86.1
-     - -82.3
-     - -77.4
+     - -93.1
+     - -88.6
+     - -83.6
    * - ``clk``
      - latest clock arrival
      - 
-     - 275.1
-     - 216.8
-     - 185.3
+     - 280.5
+     - 220.5
+     - 188.6
    * - ``clk``
      - earliest clock arrival
      - 
-     - 223.6
-     - 175.9
-     - 151.2
+     - 211.2
+     - 166.4
+     - 142.9
    * - ``dec_iso_en``
      - hold
      - ``clk``
-     - 202.4
-     - 153.8
-     - 132.1
+     - 171.3
+     - 123.5
+     - 101.8
    * - ``dec_iso_en``
      - setup
      - ``clk``
-     - -155.7
-     - -122.3
-     - -104.4
+     - -128.0
+     - -95.1
+     - -77.2
    * - ``dec_rail_good``
      - hold
      - ``clk``
-     - 201.7
-     - 153.6
-     - 131.4
+     - 170.5
+     - 123.3
+     - 101.1
    * - ``dec_rail_good``
      - setup
      - ``clk``
-     - -153.1
-     - -120.6
-     - -102.6
+     - -125.4
+     - -93.5
+     - -75.4
    * - ``dec_rst_n``
      - hold
      - ``clk``
-     - 159.2
-     - 128.6
-     - 117.6
+     - 125.1
+     - 95.8
+     - 84.6
    * - ``dec_rst_n``
      - setup
      - ``clk``
-     - -114.4
-     - -100.6
-     - -93.9
+     - -82.7
+     - -70.1
+     - -64.0
    * - ``lane_data[127:0]``
      - hold
      - ``clk``
-     - 110.2 to 143.8
-     - 100.2 to 126.4
-     - 96.8 to 119.3
+     - 97.5 to 137.8
+     - 89.9 to 120.0
+     - 87.2 to 112.1
    * - ``lane_data[127:0]``
      - setup
      - ``clk``
-     - -92.8 to -62.9
-     - -96.2 to -71.1
-     - -96.9 to -76.5
+     - -89.6 to -50.6
+     - -92.0 to -60.9
+     - -91.5 to -67.8
    * - ``lane_valid[3:0]``
      - hold
      - ``clk``
-     - 83.2 to 106.2
-     - 81.1 to 100.5
-     - 82.7 to 100.4
+     - 72.8 to 99.0
+     - 72.3 to 93.6
+     - 74.6 to 93.4
    * - ``lane_valid[3:0]``
      - setup
      - ``clk``
-     - -53.2 to -34.2
-     - -68.5 to -51.3
-     - -77.3 to -61.7
+     - -47.8 to -23.7
+     - -65.1 to -43.0
+     - -72.4 to -54.2
    * - ``rst_n``
      - setup
      - ``clk``
-     - -218.9
-     - -175.0
-     - -152.1
+     - -220.5
+     - -175.4
+     - -152.2
    * - ``scan_en``
      - none
      - 
@@ -682,39 +679,39 @@ into ``trig_slice_arcs.csv``.
    * - ``scan_in[7:0]``
      - hold
      - ``axi_clk``
-     - 144.6
-     - 113.9
-     - 100.9
+     - 149.3
+     - 117.9
+     - 104.7
    * - ``scan_in[7:0]``
      - hold
      - ``clk``
-     - 0.7 to 213.5
-     - 5.4 to 166.9
-     - 14.6 to 142.5
+     - -36.2 to 210.6
+     - -25.2 to 159.9
+     - -11.2 to 136.7
    * - ``scan_in[7:0]``
      - setup
      - ``axi_clk``
-     - -92.9
-     - -84.8
-     - -79.6
+     - -97.2
+     - -88.4
+     - -83.0
    * - ``scan_in[7:0]``
      - setup
      - ``clk``
-     - -176.5 to 43.1
-     - -139.4 to 28.8
-     - -121.8 to 13.9
+     - -175.9 to 79.9
+     - -134.0 to 62.6
+     - -116.4 to 42.9
    * - ``scan_out[7:0]``
      - clock to output
      - ``axi_clk``
-     - 336.4
-     - 247.9
-     - 198.5
+     - 345.1
+     - 255.6
+     - 206.2
    * - ``scan_out[7:0]``
      - clock to output
      - ``clk``
-     - 337.5 to 588.7
-     - 259.7 to 434.9
-     - 217.7 to 354.7
+     - 333.9 to 597.5
+     - 256.8 to 439.2
+     - 214.8 to 357.3
    * - ``test_mode``
      - none
      - 
@@ -724,51 +721,51 @@ into ``trig_slice_arcs.csv``.
    * - ``trig_block[6:0]``
      - clock to output
      - ``clk``
-     - 375.6 to 397.3
-     - 285.0 to 295.6
-     - 235.1 to 243.1
+     - 360.9 to 382.7
+     - 270.8 to 282.2
+     - 221.2 to 228.6
    * - ``trig_cause``
      - clock to output
      - ``clk``
-     - 398.6
-     - 301.7
-     - 248.6
+     - 375.8
+     - 280.5
+     - 228.3
    * - ``trig_fec_cause[1:0]``
      - clock to output
      - ``clk``
-     - 380.4 to 386.6
-     - 282.2 to 286.6
-     - 229.3 to 232.6
+     - 370.6 to 375.3
+     - 275.2 to 278.6
+     - 223.7 to 225.9
    * - ``trig_fec_count[4:0]``
      - clock to output
      - ``clk``
-     - 374.5 to 409.3
-     - 286.8 to 310.0
-     - 235.5 to 255.4
+     - 352.4 to 390.4
+     - 265.8 to 288.8
+     - 218.8 to 234.6
    * - ``trig_fec_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 394.3 to 407.3
-     - 298.4 to 307.5
-     - 247.0 to 254.0
+     - 371.9 to 385.9
+     - 277.9 to 286.8
+     - 226.8 to 233.5
    * - ``trig_fec_strobe``
      - clock to output
      - ``clk``
-     - 496.2
-     - 362.8
-     - 288.9
+     - 463.2
+     - 338.6
+     - 268.0
    * - ``trig_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 388.6 to 403.0
-     - 292.9 to 304.3
-     - 241.8 to 251.8
+     - 372.5 to 381.8
+     - 276.8 to 284.0
+     - 225.7 to 231.4
    * - ``trig_strobe``
      - clock to output
      - ``clk``
-     - 373.4
-     - 280.0
-     - 228.6
+     - 359.5
+     - 269.5
+     - 220.1
 
 .. end of the generated table
 
@@ -794,18 +791,7 @@ Open items
 - OpenROAD reads only the domains and isolation of the UPF. The supply network is checked
   by the project's own script, and no tool checks on the netlist that every ``rs_decoder``
   output passes a clamp.
-- The project's own clock check fails on run 32. It reads the ``clk`` port registers at
-  250.8 to 277.2 ps at SS against its 270 ps, and the ``axi_clk`` ones at 236.8 to 247.1 ps.
-  The check counts the transition of the SDC's driver at the clock pins, which the model
-  leaves out. The block's other registers reach up to the latest arrival under "Clocks", so
-  the chip's tree must allow for the whole range that the model gives.
-- Run 32 passes 26 checks of its sign-off and fails three. The static drop on ``VDD_AON`` is
-  1.917% against the top's share of 1.9%, and the project's IR check per rail fails on the
-  same figure. ``levels`` failed because the partition's report of that time read a failed
-  ``record``, which run 33 now passes. The run's record states 11 timing exceptions where the
-  run has 12, since ``dec_off`` now holds the clamp enables at the isolation register's
-  output. Port skew passes, with the ``clk`` port registers within 29.0 ps of the mean arrival
-  of all ``clk`` registers, 279.8 ps at SS, against a limit of 44.4 ps. The port registers
-  must therefore arrive between about 235 and 270 ps at SS to meet both that limit and the
-  project's clock check. Run 34, which took them two levels up the clock tree, met the
-  270 ps but failed sign-off's port skew, since they led the mean by up to 80.6 ps.
+- The port registers of ``clk`` arrive between 238.2 and 257.0 ps at SS, as the project's
+  clock check reads them, and the mean of all ``clk`` registers is 278.7 ps. Sign-off's port
+  skew holds them within 44.4 ps of that mean, so the earliest has 3.9 ps to spare, and a
+  change to the block's tree must be read against both figures.

@@ -610,3 +610,80 @@ into the flow (its scripts are kept outside the repository until a routed run), 
 read at the top, where it would bring the partition's registers
 about 70 ps before the top's and move the paths between the levels, which flat timing
 would have to pass.
+
+Port-register roots by place, trials 36a to 36g
+-----------------------------------------------
+
+On run 32 the ``clk`` port registers read 250.8 to 277.2 ps at SS, routed. Sign-off's
+port skew needs them at or above 235.4 ps, 44.4 ps below the clock's mean of 279.8 ps,
+and the project's check at or below 270 ps, so the 26.4 ps spread had to shrink. The one
+root of ``clk`` stood beside the tap net's driver at x = 93 um and drove 16 branches over
+130 um. With two roots of eight branches there (trial 36a), the wire to a far branch still
+added about 25 ps to the branch's own delay on the global route::
+
+    clkbuf_port_root_2/Y     1074.1   8 branches
+    clkbuf_port_branch_18/Y  1098.7   24.6 ps, 12 um from the root
+    clkbuf_port_branch_25/Y  1124.9   50.8 ps, 75 um from the root
+
+Each trial ran the tree step and global route at three or four threads on run 32's
+placement and run 31's partition views, and the project's clock check read it with
+global-route parasitics. The window columns give the earliest port register's distance
+inside sign-off's window and the latest one's distance below 270 ps, both at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - roots
+     - ``clk`` port registers (ps)
+     - ``clk`` mean (ps)
+     - window, low and high (ps)
+   * - run 32
+     - one, beside the tap's driver
+     - 261.8 to 291.7
+     - 295.6
+     - +10.6, -21.7
+   * - 36a
+     - two of at most 12 branches, beside the driver
+     - 249.1 to 281.9
+     - 295.8
+     - -2.3, -11.9
+   * - 36b
+     - two, halfway to their branches' centre
+     - 252.0 to 276.6
+     - 296.6
+     - -0.2, -6.6
+   * - 36c
+     - two, 0.8 of the way
+     - 255.0 to 271.6
+     - 297.0
+     - +2.4, -1.6
+   * - 36d
+     - two, at the centre
+     - 257.0 to 274.7
+     - 298.4
+     - +3.0, -4.7
+   * - 36e
+     - as 36c, ``BUFx12f`` branches
+     - 252.7 to 269.0
+     - 296.3
+     - +0.8, +1.0
+   * - 36f
+     - as 36c, ``BUFx12f`` roots
+     - 253.2 to 271.3
+     - 297.0
+     - +0.6, -1.3
+   * - 36g
+     - four of at most 5 branches, 0.8 of the way
+     - 254.5 to 264.9
+     - 303.4
+     - -4.5, +5.1
+
+Routing moved run 32's ``clk`` mean down by 15.8 ps, its earliest port register by 11.0 ps
+and its latest by 14.5 ps, so a routed trial gains about 5 ps at the low end and 14.5 ps
+at the high end of these figures. Trial 36d then leaves about 8 ps at the low end and 10 ps
+at the high end, the most even of the seven. Four roots (36g) loaded the tap net, whose
+``BUFx8`` feeds the whole ``clk`` register tree, and moved the mean 6 ps later. A root
+now serves at most 12 branches and stands at their centre (commit 98fad3f), which leaves
+``axi_clk`` with one root. Timing of ``dec_on`` at the top alone on 36d's global route was
++66.7 ps setup at SS and +12.1 ps hold at FF, against +71.4 ps and +13.8 ps on 36a.

@@ -146,3 +146,93 @@ since the change back touches the top's tree step alone. No whole ``make signoff
 commit a86367d has run, run 32 was signed off with the bench of commit 789d21a, and
 ``signoff run --release`` ran on the partition alone. On run 34 it was started beside the
 plain run and stopped once that had failed, and on run 32 it was not run.
+
+Whole make signoff of commit 98fad3f, runs 35 and 36
+----------------------------------------------------
+
+Two changes went into the top for this run. The SRAM leaf buffers now straddle the nearest
+``VDD_AON`` M5 strap (``flow/leaf_strap.tcl``). On run 32's routed layout the leaf of the
+lane 1 deskew SRAM stood 1.4 um from that strap, between the macro's halo and the strap,
+and drew its current through M1 and M2 rail. Moved onto the strap in that same database,
+it took the worst ``VDD_AON`` node from 13.42 mV to 12.31 mV, at the macro itself. The
+second change gives the port-register subtree a root for every 12 branches at their
+centre, chosen from the trials 36a to 36g of ``runs/clock-trees.rst``. The top's recorded
+exceptions were set to 12 from run 32 (``--only exceptions,record --record``), since
+``dec_off`` holds the clamp enables at the isolation register's output.
+
+``make signoff`` ran on a clean clone of commit 0eed125 inside the project's folder, beside
+the locked limits, at the flow's 8 threads. While the partition was in its ECO stage and
+the top had only been synthesized, the clone was brought to commit 98fad3f, which changes
+only ``flow/port_clock.tcl``. That file is read by the top's tree step alone, so every file
+that the run read equals commit 98fad3f. The target ended after 246 minutes with exit
+status 2, on the top's sign-off.
+
+Run 35 repeated runs 31 and 33 exactly. Its tree-step and global-route databases carry the
+same checksums as run 33's, and its ECO gate and sign-off figures are the same::
+
+    eco check: setup 61.6 ps, hold 9.7 ps, slew violations 0, load violations 0
+    SIGNOFF PASS rs_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on run 35 gave the same verdict.
+
+Run 36's placement and tree step carry the same checksums as run 32's placement and trial
+36d's tree step. Every check passed except ``record``, on the one figure that the two
+changes moved beyond its tolerance, since setup slack at SS had grown from 61.0 to 79.2 ps::
+
+    fail setup_slack_ns: 0.079154, recorded as 0.061017 (within 0.0178)
+    SIGNOFF FAIL trig_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --only slack,record --record`` then wrote run 36's slack figures into
+``runs/signoff.csv`` (commit 8ba9838), and ``signoff run`` and ``signoff run --release`` ran
+again on the same build from that commit, each into a folder of its own.
+
+The drop and the clock readings moved as the trials had given. ``VDD_AON`` now peaks at the
+lane 1 deskew macro, and the port registers of ``clk`` lie inside both windows::
+
+    ok    VDD_AON top share: 1.757% (12.30 mV at u_lane_front/lane[1].fifo.fifo_memory/macro), limit 1.9% at the workload's power
+    ok    trig_slice clk slow: port register insertion 257.0 ps at most, 246.2 ps mean, 238.2 ps least, over 184 port_register pins, limit 270.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32
+     - run 36
+   * - setup SS, hold FF at the top (ps)
+     - +62.8, +9.9
+     - +79.2, +9.6
+   * - ``VDD_AON`` and ``VSS`` top shares
+     - 1.917%, 1.845%
+     - 1.757%, 1.844%
+   * - ``clk`` port registers at SS, project check (ps)
+     - 250.8 to 277.2
+     - 238.2 to 257.0
+   * - ``clk`` mean arrival and port skew at SS (ps)
+     - 279.8, 29.0
+     - 278.7, 40.4
+   * - ``axi_clk`` port registers at SS (ps)
+     - 236.8 to 247.1
+     - 241.8 to 248.1
+   * - clock slew, sign-off (ps)
+     - 26.1
+     - 35.3
+   * - power at the workload (mW)
+     - 106.6
+     - 106.5
+   * - hold in ``shift`` at FF, flat (ps)
+     - +10.5
+     - +4.1
+
+Every project check passed inside the run: flat timing in every mode and corner, the SLVT
+share (18.4% top, 27.8% partition), utilization, the clock check, the IR check per rail and
+the flat decoder drop, the scan shift, four-state reset, decoder-off and final-netlist
+simulations, the hand-off views and their check (622 port slacks within 5.6 ps at SS and
+6.3 ps at FF of flat timing). Each refused its failing cases.
+
+The earliest ``clk`` port register leads the clock's mean by 40.4 ps, 3.9 ps inside
+sign-off's 44.4 ps, which is less than the 8 ps that the trial's global route promised.
+Routing moved the port registers down by 18.8 ps and the mean by 19.7 ps, where run 32's
+had moved them by 11.0 and 15.8 ps. Hold in ``shift`` at FF fell from +10.5 to +4.1 ps in
+flat timing, from ``axi_bready`` to the slave's ``aw_held`` register. The ``axi_clk`` root
+now stands at the centre of its branches, but the path's clock arrivals were not read, so
+the cause is not settled. No whole ``make signoff`` of commit 8ba9838 or later has run.

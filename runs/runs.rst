@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 34 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 36 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -428,6 +428,50 @@ the extracted layout (setup at SS, hold at FF).
      - 0
      - 3,981
      - closure-flow
+   * - 35
+     - 98fad3f
+     - rs_decoder
+     - GDS, whole ``make signoff``
+     - 57.6
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 6,829
+     - closure-flow
+   * - 36
+     - 98fad3f
+     - trig_slice
+     - GDS, whole ``make signoff``
+     - 79.2
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 3,961
+     - closure-flow
+   * - 36a
+     - 0eed125
+     - trig_slice
+     - global route on run 32's placement, two port roots beside the tap
+     - 71.4
+     - 0
+     - 13.8
+     - 0
+     - not run
+     - not read
+     - clock-trees
+   * - 36d
+     - 98fad3f
+     - trig_slice
+     - global route on run 32's placement, port roots at their branches' centre
+     - 66.7
+     - 0
+     - 12.1
+     - 0
+     - not run
+     - not read
+     - clock-trees
 
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
@@ -489,4 +533,12 @@ parasitics, and run 32b's changes went into the whole ``make signoff``.
 Runs 33 and 34 are one whole ``make signoff`` of commit 1fb94f9 on a clean clone. Run 33
 repeated run 31 and passed sign-off with all 29 checks. Run 34 failed sign-off's port skew,
 the ``VDD_AON`` drop and ``record``, and the flow went back to run 32's tree step, so run 32
-is the top of the present commit.
+was the top of commit a86367d.
+
+Runs 35 and 36 are one whole ``make signoff`` of commit 98fad3f on a clean clone, with the
+SRAM leaf buffers of the top on their supply straps and the port-register roots at the
+centre of their branches. Run 35 repeated run 33 and passed sign-off with all 29 checks.
+Run 36 failed only ``record``, on setup slack that had grown by 18.1 ps, and passed once the
+figure was recorded. Every project check passed. Trials 36a and 36d, and five others kept
+only in ``runs/clock-trees.rst``, took run 32's placement through the tree step and global
+route to place the port-register roots.
