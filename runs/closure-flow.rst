@@ -184,7 +184,9 @@ changes moved beyond its tolerance, since setup slack at SS had grown from 61.0 
 
 ``signoff run --only slack,record --record`` then wrote run 36's slack figures into
 ``runs/signoff.csv`` (commit 8ba9838), and ``signoff run`` and ``signoff run --release`` ran
-again on the same build from that commit, each into a folder of its own.
+again on the same build from that commit, each into a folder of its own. Both passed::
+
+    SIGNOFF PASS trig_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The drop and the clock readings moved as the trials had given. ``VDD_AON`` now peaks at the
 lane 1 deskew macro, and the port registers of ``clk`` lie inside both windows::

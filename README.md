@@ -26,8 +26,8 @@ top's tree step, the only step that reads the one file changed between them
   figures equal runs 31 and 33.
 - `trig_slice`, run 36: 29 checks passed in the run, and `record` failed on setup slack,
   which had improved by 18.1 ps against 17.8 ps allowed. The slack figures were recorded
-  (commit 8ba9838), and `signoff run` on the same build then gave SIGNOFF PASS, and again
-  with `--release`.
+  (commit 8ba9838), and `signoff run` on the same build then gave SIGNOFF PASS with 30
+  checks, and again with `--release`.
 - Every project script passes on runs 35 and 36, and each refused its failing cases.
 
 ## Release 1.0
@@ -72,7 +72,7 @@ corner.
 
 | check | rs_decoder, run 35 | trig_slice, run 36 |
 |---|---|---|
-| `signoff run` | SIGNOFF PASS, 29 checks, also with `--release` | 29 passed, `record` failed on setup slack; SIGNOFF PASS after recording, also with `--release` |
+| `signoff run` | SIGNOFF PASS, 29 checks, also with `--release` | 29 passed, `record` failed on setup slack; SIGNOFF PASS with 30 checks after recording, also with `--release` |
 | worst slew at SS, and clock slew | 275.5 ps, 28.7 ps | 283.7 ps, 35.3 ps |
 | power at the workload | 42.7 mW | 106.5 mW with the partition |
 | scan shift through every chain, decoder on and off | pass, 4 chains | pass, 8 chains |
