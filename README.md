@@ -39,6 +39,19 @@ in the recorded sign-off figures (`runs/signoff.csv`) and the documents. A whole
 `make signoff` of the tagged commit itself has not run. The hand-off views of run 36 are
 listed in `doc/integration.rst`, and what stays open is under "Open items".
 
+## Closed
+
+- Both levels pass sign-off, and every project script passes (runs 35 and 36).
+- The `VDD_AON` drop at the top (1.917% on run 32, 1.757% now), since the SRAM leaf buffers
+  stand on their supply straps.
+- The insertion delay at the top's port registers, which now meets both the project's
+  270 ps and sign-off's port skew.
+- The top's `record`, with the exception that `dec_off` added and run 36's slack figures.
+- The reset during an AXI write (finding V1), the fixed outlines, the `dec_off` clamp hold,
+  the restated clock readings, the caught and proved mutants, and the test command's time,
+  as `runs/closure-flow.rst` gives.
+- The hand-off views and their check, and the integration notes from run 36.
+
 ## Targets
 
 Figures come from runs 35 and 36 (commit 98fad3f). Flat timing and the project's layout
