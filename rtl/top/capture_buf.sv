@@ -83,9 +83,15 @@ module capture_buf (
   assign mark = mark_valid & (stage_codeword[1] == mark_codeword);
 
   // run control
+  // The run and stop bits pass one register, so that they meet a beat in the cycle after
+  // TRIGGER_ARM of the same CONTROL value met it in the sequencer.
+  logic       run_beat;
+  logic       stop_on_trigger_beat;
   logic       run_previous;
   logic       start;
   logic       write;
+  logic       stopped_now;
+  logic       stopping_now;
   logic       trigger_write;
   logic       stopping;
   logic [7:0] remaining;
@@ -93,16 +99,25 @@ module capture_buf (
   logic       stop_hold;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
+      run_beat <= 1'b0;
+      stop_on_trigger_beat <= 1'b0;
       run_previous <= 1'b0;
-    else
-      run_previous <= run;
+    end else begin
+      run_beat <= run;
+      stop_on_trigger_beat <= stop_on_trigger;
+      run_previous <= run_beat;
+    end
   end
 
-  assign start = run & ~run_previous;
-  assign running = run & ~stopped & ~bist_enable;
+  // A start clears the stopped, stopping and wrapped state ahead of the beat in its own
+  // cycle, which is then written and counted like any other.
+  assign start = run_beat & ~run_previous;
+  assign stopped_now = stopped & ~start;
+  assign stopping_now = stopping & ~start;
+  assign running = run_beat & ~stopped_now & ~bist_enable;
   assign write = stage_valid[1] & running;
-  assign trigger_write = write & block_trigger & stop_on_trigger & ~stopping;
+  assign trigger_write = write & block_trigger & stop_on_trigger_beat & ~stopping_now;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -111,10 +126,10 @@ module capture_buf (
     end else begin
       if (write)
         pointer <= pointer + 8'd1;
-      if (start)
-        wrapped <= 1'b0;
-      else if (write && pointer == 8'd255)
+      if (write && pointer == 8'd255)
         wrapped <= 1'b1;
+      else if (start)
+        wrapped <= 1'b0;
     end
   end
 
@@ -124,23 +139,23 @@ module capture_buf (
       stopped <= 1'b0;
       remaining <= 8'd0;
       trigger_entry <= 8'd0;
-    end else if (start) begin
-      stopping <= 1'b0;
-      stopped <= 1'b0;
     end else if (trigger_write) begin
       trigger_entry <= pointer;
       remaining <= post_trigger;
       stopping <= ~stop_now;
       stopped <= stop_now;
-    end else if (write && stopping) begin
+    end else if (write && stopping_now) begin
       remaining <= remaining - 8'd1;
       stopping <= ~stop_now;
       stopped <= stop_now;
+    end else if (start) begin
+      stopping <= 1'b0;
+      stopped <= 1'b0;
     end
   end
 
   // stop request held two cycles so that the register clock sees it once
-  assign stop_now = trigger_write ? (post_trigger == 8'd0) : (write & stopping & (remaining == 8'd1));
+  assign stop_now = trigger_write ? (post_trigger == 8'd0) : (write & stopping_now & (remaining == 8'd1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

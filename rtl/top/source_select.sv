@@ -1,4 +1,6 @@
-module source_select (
+module source_select #(
+  parameter int DECODER_DELAY = 95
+) (
   input  logic        clk,
   input  logic        reset_n,
 
@@ -63,6 +65,8 @@ module source_select (
   logic          in_order;
   logic          continuous;
   logic [15:0]   expected_codeword;
+  logic [6:0]    wait_cycles;
+  logic          first_lost;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -89,8 +93,23 @@ module source_select (
     corrected_data_q <= corrected_data;
   end
 
+  // time since the switch began
+  // The first corrected codeword leaves DECODER_DELAY cycles after its raw start or not
+  // at all, as when a BIST start or a cut in the stream drops it in the decoder. Eight
+  // cycles later, less than a codeword, the switch takes the next corrected codeword of
+  // any number, which entered the decoder after it and was never delivered raw.
+  always_ff @(posedge clk) begin
+    if (!reset_n || state != WAIT_CORRECTED)
+      wait_cycles <= 7'd0;
+    else if (!first_lost)
+      wait_cycles <= wait_cycles + 7'd1;
+  end
+
+  assign first_lost = wait_cycles == 7'(DECODER_DELAY + 8);
+
   assign raw_start = raw_valid_q && raw_first_q;
-  assign corrected_start = corrected_valid_q && corrected_first_q && corrected_codeword_q == first_corrected;
+  assign corrected_start = corrected_valid_q && corrected_first_q
+                           && (corrected_codeword_q == first_corrected || first_lost);
 
   // switch only at codeword starts
   always_ff @(posedge clk) begin

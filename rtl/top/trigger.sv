@@ -46,6 +46,7 @@ module trigger #(
   logic [3:0]       select_1;
   logic [3:0]       step_match_0;
   logic [3:0]       step_match_1;
+  logic [1:0]       beat_last_step;
   logic             beat_valid;
   logic [6:0]       beat_index;
   logic [15:0]      beat_codeword;
@@ -77,6 +78,8 @@ module trigger #(
   end
 
   // one register between the block matches and the sequencer
+  // The sequence length passes the same register as the step matches, so that a beat
+  // meets both fields of one SEQUENCE value.
   always_ff @(posedge clk) begin
     if (!reset_n)
       beat_valid <= 1'b0;
@@ -87,6 +90,7 @@ module trigger #(
   always_ff @(posedge clk) begin
     step_match_0 <= select_0;
     step_match_1 <= select_1;
+    beat_last_step <= sequence_last;
     beat_index <= block_index;
     beat_codeword <= block_codeword;
     beat_raw <= block_raw;
@@ -96,7 +100,7 @@ module trigger #(
     .clk          (clk),
     .reset_n      (reset_n),
     .arm          (trigger_arm),
-    .last_step    (sequence_last),
+    .last_step    (beat_last_step),
     .valid        (beat_valid),
     .step_match_0 (step_match_0),
     .step_match_1 (step_match_1),
