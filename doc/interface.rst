@@ -125,8 +125,10 @@ a word is arbitrary and found by the alignment-marker lock.
 
 A word is taken whenever its ``lane_valid`` bit is high. The line rate is 26.5625 Gb/s a
 lane against 36 Gb/s that the port accepts, so valid is high in about 74% of cycles, in
-any pattern. Lanes may be skewed against each other by at most 150 words (4,800 bits,
-180.7 ns at the line rate).
+any pattern. A lane's words may run at most 60 words ahead of the line rate, which the
+2,032 bits that each deskew FIFO keeps beyond the skew limit and one codeword allow
+(specification, section "Memories"). Lanes may be skewed against each other by at most 150
+words (4,800 bits, 180.7 ns at the line rate).
 
 Alignment markers
 -----------------
@@ -299,9 +301,10 @@ first. The 66-bit block ``4g+i`` of a codeword has index ``4g+i`` (0 to 79, 20 t
 marker codeword). Blocks travel in pairs, the block beat, with the even index in position
 0.
 
-The descrambler history is broken at each start of the beat stream and at each switch of
-source, so the first 257-bit block after either is used only to fill the descrambler and
-is not delivered. The first block delivered then has index 4, or 24 in a marker codeword.
+The descrambler history is broken at each start of the beat stream, at each switch of
+source and wherever the delivered stream skips a codeword. The first 257-bit block after
+each break is used only to fill the descrambler and is not delivered, so the first block
+delivered then has index 4, or 24 in a marker codeword.
 
 Block trigger
 -------------
@@ -316,14 +319,21 @@ never matches. When the last step matches, the strobe is raised with that block'
 number and index, and the sequencer starts again at step 0. A sequence of length 1 is a
 plain comparator trigger. When both blocks of one block beat complete the sequence, one
 strobe is raised for the block at position 0 and both completions set the capture entry's
-trigger bit. The sequencer keeps its state across a switch of source.
+trigger bit. The sequencer keeps its state across a switch of source. A write to
+``SEQUENCE`` acts on whole block beats, so each beat meets either the old length and steps
+or the new ones.
 
 While ``TRIGGER_ARM`` is clear the sequencer is held at step 0 and no strobe of either kind
-is raised. A write to ``CONTROL`` takes effect no later than the ``clk`` cycle of its write
-response. The strobe leaves a fixed number of cycles after the block beat leaves the
-transcoder, and the block beats of a 257-bit group leave a fixed number of cycles after the
-beat that completed the group. The latency therefore differs between the raw and corrected
-paths only by the decoder's delay.
+is raised. A write to ``CONTROL`` acts from the ``clk`` edge that raises its ``axi_bvalid``,
+so a strobe seen in the first cycle of ``axi_bvalid`` can still follow the old value. The
+trigger and the capture buffer judge each block beat by the same ``CONTROL`` value.
+
+The strobe leaves a fixed number of cycles after the block beat leaves the transcoder, and
+the block beats of a 257-bit group leave a fixed number of cycles after the beat that
+completed the group. The latency therefore differs between the raw and corrected paths only
+by the decoder's delay. At the ports, the strobe for a codeword's last block is high 160
+``clk`` cycles after the cycle in which the lane word that completes the codeword is on
+``lane_data``, and 65 cycles after it on the raw path.
 
 FEC-event trigger
 -----------------
@@ -354,6 +364,12 @@ boundaries, and both streams carry the codeword number.
   active is numbered ``n0``. Raw delivery ends after codeword ``n0-1``, and corrected
   delivery starts with ``n0`` when it leaves the decoder. No codeword is lost or delivered
   twice, and stamps never go back; the gap is the decoder's delay.
+* A switch in progress when ``n0`` cannot leave: ``n0`` leaves the decoder a fixed time
+  after it entered or not at all, as when a BIST start or a cut in the stream drops it
+  inside the decoder. Once that time has passed, corrected delivery starts with the next
+  codeword that leaves the decoder, whatever its number. After a BIST start this is
+  codeword 0 of the deskew run that follows BIST, which is then delivered corrected from
+  its first block as after any deskew start.
 
 The power controller switches the decoder off by raising ``dec_iso_en``, then pulling
 ``dec_rst_n`` low at least 4 cycles later, then switching the rail off, which lowers
@@ -392,25 +408,33 @@ No port accepts a transfer while the logic behind it is in reset. ``axi_awready`
 ``rst_n`` is low. Lane words are ignored while ``rst_n`` is low, and beats are not taken by
 the decoder while it is in reset.
 
-From the first ``axi_clk`` edge at which ``axi_aresetn`` is low until the reset ends, the
-slave executes no transfer and holds ``axi_bvalid`` and ``axi_rvalid`` low, but a write that
-it executed at an earlier edge is complete even if the reset takes its response. The
-configuration registers take their reset values in the ``clk`` cycle of the second such
-edge, and a command that a write carries into the core (a BIST start, the lane restart of an
-``AM_SPACING`` write, a counter clear) is lost if it arrives while the synchronized ``rst_n``
-is low.
+The slave executes a write at the second ``axi_clk`` edge after the last of its address and
+data handshakes, which is also the edge that raises ``axi_bvalid``. From the first
+``axi_clk`` edge at which ``axi_aresetn`` is low until the reset ends, the slave executes no
+transfer and holds ``axi_bvalid`` and ``axi_rvalid`` low. An ``axi_aresetn`` first seen low
+at or before a write's executing edge therefore drops the write and the command that it
+carries (a BIST start, a counter clear, the lane restart of an ``AM_SPACING`` write). A write
+executed at an earlier edge is complete even if the reset takes its response. The
+configuration registers take their reset values in the ``clk`` cycle of the second edge with
+``axi_aresetn`` low, and a command that a write carries into the core is lost if it arrives
+while the synchronized ``rst_n`` is low.
 
 AXI4-Lite
 ---------
 
 The slave accepts one write and one read at a time. Write address and data may come in
 either order. A write and a read that are both pending in the same cycle are served write
-first, so a read of the same address returns the new value. Byte strobes apply to
-configuration registers. Accesses to unmapped addresses complete with ``SLVERR``; reads
-return 0 and writes change nothing. Writes to read-only registers are ignored with
-``OKAY``, except the counters, which any write clears. Registers are 32-bit words, so the
-two lowest address bits are not decoded, and the responses are ``OKAY`` or ``SLVERR`` only,
-so bit 0 of ``axi_bresp`` and ``axi_rresp`` is always 0.
+first, so a read of the same address returns the new value. Every register write other
+than to ``CONTROL`` takes effect within 8 ``clk`` cycles of its write response.
+
+Byte strobes apply to configuration registers and to bit 8 of ``STATUS`` and bit 0 of
+``BIST_CONTROL``. A write to a counter clears it, and a write to ``AM_SPACING`` sends the
+lanes to hunt, whatever its strobes. Other writes to read-only registers are ignored with
+``OKAY``. Reserved bits read 0 and ignore writes, and ``BIST_CONTROL`` reads 0. Accesses to
+unmapped addresses complete with ``SLVERR``; reads return 0 and writes change nothing.
+Registers are 32-bit words, so the two lowest address bits are not decoded, and the
+responses are ``OKAY`` or ``SLVERR`` only, so bit 0 of ``axi_bresp`` and ``axi_rresp`` is
+always 0.
 
 Registers
 ---------
@@ -470,12 +494,14 @@ Registers
      - ``CODEWORD_COUNT``
      - RC
      - 0
-     - codewords delivered downstream of source selection
+     - codewords delivered downstream of source selection, each counted at its first
+       delivered beat
    * - 0x0024
      - ``CORRECTED_COUNT``
      - RC
      - 0
-     - symbols corrected
+     - symbols corrected, the ``trig_fec_count`` of every codeword out of the decoder,
+       uncorrectable ones included
    * - 0x0028
      - ``UNCORRECTABLE_COUNT``
      - RC
@@ -505,7 +531,8 @@ Registers
      - ``BIST_STATUS``
      - RO
      - 0
-     - 0 busy, 1 done, 11:2 fail per macro, 21:12 pass per macro
+     - 0 busy, 1 done, 11:2 fail per macro, 21:12 pass per macro. A macro's pass or fail
+       bit is set when its test ends.
    * - 0x0100 + 0x20 i
      - ``PATTERN_i``
      - RW
@@ -522,8 +549,8 @@ Registers
      -
      - word ``w`` (0 to 4) of capture entry ``e`` (0 to 255); words 5 to 7 read 0
 
-RC counters are 32 bits wide, wrap, are cleared by ``rst_n`` and by any write, and a count
-in the cycle of a clearing write is lost.
+RC counters are 32 bits wide, wrap and are cleared by ``rst_n`` as well as by a write. A
+count in the cycle of a clearing write is lost.
 
 Capture buffer
 --------------
@@ -531,16 +558,22 @@ Capture buffer
 While ``CAPTURE_RUN`` is set, each block beat is written to the entry that
 ``CAPTURE_POINTER`` names, and the pointer moves on, wrapping after 255. An entry holds 136
 bits: block ``[65:0]`` at position 0, block ``[131:66]`` at position 1, bit 132 first pair
-of a codeword, bit 133 raw stream, bit 134 uncorrectable mark, bit 135 the entry completed
-a block trigger. Word ``w`` of an entry is bits ``32w+31`` to ``32w``.
+delivered of a codeword, bit 133 raw stream, bit 134 uncorrectable mark, bit 135 the entry
+completed a block trigger. Word ``w`` of an entry is bits ``32w+31`` to ``32w``. When a
+codeword's first 257-bit block only fills the descrambler, bit 132 marks blocks 4 and 5, or
+24 and 25 in a marker codeword.
 
 When ``CAPTURE_STOP_ON_TRIGGER`` is set and a block strobe is raised, the trigger entry is
 recorded, ``POST_TRIGGER`` more entries are written, and then ``CAPTURE_RUN`` clears and the
-stopped bit is set. Setting ``CAPTURE_RUN`` again clears the stopped and wrapped bits.
+stopped bit is set. A further block strobe during those entries is ignored. A write that
+changes ``CAPTURE_RUN`` from 0 to 1 clears the stopped and wrapped bits and keeps the
+pointer. The first beat written under the new value counts like any other, so it can wrap
+the pointer or be the trigger entry.
 
 A capture read may meet a capture write. The read then waits for the first cycle without a
 write, and returns the entry as it stands in that cycle. Each codeword leaves at least 15
-cycles free of block beats, so the wait is bounded.
+cycles free of block beats, so the wait is bounded. A capture read during BIST waits until
+BIST ends, and its data are undefined.
 
 Memory BIST
 -----------
@@ -552,3 +585,7 @@ after it lane lock starts from hunt. The decoder's macros have their own engine 
 ``rs_decoder``. It is not started while the decoder is inactive, and isolation or a decoder
 reset during its run ends it; its macros then report neither pass nor fail. ``done`` is set
 when every engine has finished or been ended.
+
+A BIST start with the decoder active cuts the corrected stream. The codeword leaving the
+decoder is dropped from that point without an event, and the codewords inside the decoder
+are lost with their events.

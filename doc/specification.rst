@@ -271,7 +271,8 @@ Latency
 
 The latency from a codeword's last deskewed beat to the strobe for its last block is
 constant by construction and does not depend on the number of errors. Its target is at most
-125 cycles.
+125 cycles. Latency figures count the ``clk`` edges from the one that loads a step's input
+register to the one that loads its result, so a step of one register is one cycle.
 
 .. list-table::
    :header-rows: 1
