@@ -53,7 +53,8 @@
       "+test=lock",
       "+test=sequencer",
       "+test=drain",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=reconfigure"
     ]
   },
   "spec": "doc/specification.rst",

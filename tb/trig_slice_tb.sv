@@ -3278,6 +3278,123 @@ module trig_slice_tb;
     lane_valid = 4'h0;
   endtask
 
+  // configuration written while armed: SEQUENCE between one step on a comparator that matches
+  // every block and two steps on one that matches none, then CONTROL from 0x0 to 0x7 at spread
+  // offsets to the block beats. Either value must judge each beat whole, so every strobe names
+  // position 0, none comes while the two steps are in force, and the first entry that a capture
+  // writes is its trigger entry.
+
+  // A SEQUENCE write reaches the strobe through the step select, the match register and the
+  // strobe register, two cycles after its response. The run allows it 8 cycles.
+  localparam int SEQUENCE_SETTLE = 8;
+
+  bit reconfigure_check = 1'b0;
+  bit sequence_quiet = 1'b0;
+  bit sequence_restoring = 1'b0;
+  longint sequence_quiet_from = 0;
+  longint reconfigure_last_strobe = -1;
+  int reconfigure_strobes = 0;
+
+  always @(negedge clk) begin
+    if (reconfigure_check && rst_n === 1'b1 && trig_strobe === 1'b1) begin
+      reconfigure_strobes++;
+      reconfigure_last_strobe = cycle;
+      if (trig_block[0] !== 1'b0)
+        fail($sformatf("block strobe for codeword %0d at odd block %0d, while every sequence in use completes at position 0 or never",
+                       trig_stamp, trig_block));
+      // the write back to one step may act from its acceptance on
+      if (sequence_quiet && cycle >= sequence_quiet_from && !(sequence_restoring && write_accepted))
+        fail($sformatf("block strobe for codeword %0d block %0d while the two steps on a comparator that matches no block are in force since cycle %0d",
+                       trig_stamp, trig_block, sequence_quiet_from));
+    end
+  end
+
+  task automatic run_reconfigure();
+    longint resume_from;
+    int resumed;
+    logic [31:0] start_pointer;
+    logic [31:0] stop_pointer;
+    logic [31:0] control;
+    logic [159:0] value;
+    int position;
+    logic [7:0] start_entry;
+
+    setup_lanes(100);
+    set_line_phases(1'b0);
+    bring_up(1'b1, VALID_LINE);
+
+    // The general strobe and capture checks predict from a fixed configuration, so both
+    // prediction modes stay off and this run's monitor and capture reads decide. Arm, order,
+    // source and disarm checks still apply.
+    match_all_mode = 1'b0;
+    model_mode = 1'b0;
+    write_comparator(0, '0, '0);
+    write_comparator(1, 66'h3, 66'h3);
+    write_compare_enable(16'h0003);
+    write_sequence(1, 0, 0, 0, 0);
+    write_control(1'b1, 1'b0, 1'b0);
+    reconfigure_check = 1'b1;
+    wait_for_epoch(20000);
+    wait_cycles(200);
+
+    // SEQUENCE to two steps on comparator 1 and back, at random gaps
+    resumed = 0;
+    resume_from = 0;
+    for (int i = 0; i < 60; i++) begin
+      write_sequence(2, 1, 1, 0, 0);
+      sequence_quiet_from = write_response_cycle + SEQUENCE_SETTLE;
+      sequence_quiet = 1'b1;
+      wait_cycles($urandom_range(0, 60));
+      sequence_restoring = 1'b1;
+      write_sequence(1, 0, 0, 0, 0);
+      sequence_quiet = 1'b0;
+      sequence_restoring = 1'b0;
+      resume_from = write_response_cycle + SEQUENCE_SETTLE;
+      wait_cycles($urandom_range(0, 60));
+      // block beats never pause for 40 cycles while the lanes run at the line rate
+      if (cycle - resume_from >= 40) begin
+        if (reconfigure_last_strobe < resume_from)
+          fail($sformatf("no block strobe from cycle %0d to %0d after SEQUENCE returned to one step", resume_from,
+                         cycle));
+        else
+          resumed++;
+      end
+    end
+    wait_cycles(100);
+    if (reconfigure_last_strobe < resume_from)
+      fail($sformatf("no block strobe in the 100 cycles after SEQUENCE returned to one step in cycle %0d", resume_from));
+    note($sformatf("SEQUENCE written 120 times while armed, strobes resumed in %0d checked gaps, %0d strobes",
+                   resumed, reconfigure_strobes));
+
+    // CONTROL from 0x0 to 0x7, on a fresh capture and on one that a trigger stopped
+    // Even repetitions set CAPTURE_RUN alone first, which clears the stopped bit, so that the
+    // write of 0x7 also meets a capture that no trigger has stopped.
+    write_register(POST_TRIGGER_ADDRESS, 32'd4);
+    for (int i = 0; i < 22; i++) begin
+      position = (i * 13) % 55;
+      if (i % 2 == 0)
+        write_control(1'b0, 1'b1, 1'b0);
+      write_control(1'b0, 1'b0, 1'b0);
+      read_register(CAPTURE_POINTER_ADDRESS, start_pointer);
+      start_entry = start_pointer[7:0];
+      wait_codeword_position(position);
+      write_control(1'b1, 1'b1, 1'b1);
+      wait_cycles(200);
+      read_register(CAPTURE_POINTER_ADDRESS, stop_pointer);
+      read_register(CONTROL_ADDRESS, control);
+      read_entry(int'(start_entry), value);
+      if (stop_pointer[9] !== 1'b1 || control[1] !== 1'b0 || stop_pointer[7:0] !== 8'(start_entry + 5))
+        fail($sformatf("capture from entry %0d after CONTROL 0x7 at position %0d: CAPTURE_POINTER %h, CONTROL %h",
+                       start_entry, position, stop_pointer, control));
+      if (stop_pointer[23:16] !== start_entry || value[135] !== 1'b1)
+        fail($sformatf("capture started at entry %0d (trigger bit %b) after CONTROL 0x7 at position %0d, trigger entry %0d",
+                       start_entry, value[135], position, stop_pointer[23:16]));
+    end
+    write_control(1'b1, 1'b0, 1'b0);
+    stop_traffic(600);
+    check_counters();
+  endtask
+
   // main
 
   longint watchdog_cycles = 400000;
@@ -3301,7 +3418,7 @@ module trig_slice_tb;
     // Each run is its own process, so that Verilator does not build one coroutine of
     // every run with its tasks inlined, which took GCC minutes.
     if (test_name inside {"workload", "blocks", "uncorrectable", "switching", "power", "bist",
-                          "resets", "lock", "sequencer", "drain", "wrap"})
+                          "resets", "lock", "sequencer", "drain", "wrap", "reconfigure"})
       run_started = 1'b1;
     else begin
       fail($sformatf("unknown run %s", test_name));
@@ -3395,6 +3512,14 @@ module trig_slice_tb;
     if (test_name == "wrap") begin
       watchdog_cycles = 4000000;
       run_wrap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reconfigure") begin
+      run_reconfigure();
       finish_run();
     end
   end

@@ -6,7 +6,7 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
 out="${BENCH_BUILD:-build/bench}"
 build="$out/verilator"
-runs=(${RUNS:-workload blocks uncorrectable switching power bist resets lock sequencer drain wrap})
+runs=(${RUNS:-workload blocks uncorrectable switching power bist resets lock sequencer drain wrap reconfigure})
 
 mkdir -p "$build"
 sources=$(ls rtl/common/*.sv rtl/dec/*.sv rtl/top/*.sv macros/*.v)
