@@ -593,8 +593,8 @@ plusargs.
      - the peak-power workload, the throughput figure ``codeword_cycles`` (at most 55) and
        the activity for power
    * - other bench runs
-     - control blocks, uncorrectable codewords, source switching, trigger sequences, BIST,
-       resets and the latency of both paths
+     - control blocks, uncorrectable codewords, source switching, trigger sequences, capture
+       starts and stops, BIST, resets and the latency of both paths
    * - solver unit check
      - the solver against the model, and its cycle count against the latency budget
    * - decoder unit check

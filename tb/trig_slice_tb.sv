@@ -1776,7 +1776,8 @@ module trig_slice_tb;
     fec_strobes = 0;
   endtask
 
-  task automatic finish_run();
+  // end-of-run checks and notes, also at the end of a phase
+  task automatic close_checks();
     if (model_mode) begin
       predict();
       foreach (predicted_strobes[i])
@@ -1798,6 +1799,10 @@ module trig_slice_tb;
     if (reads > 0)
       note($sformatf("%0d AXI reads, %0.1f clk cycles each from ARVALID to RVALID", reads,
                      real'(read_cycles) / real'(reads)));
+  endtask
+
+  task automatic finish_run();
+    close_checks();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2242,6 +2247,257 @@ module trig_slice_tb;
     stop_traffic(600);
     check_capture(24);
     check_fec_complete();
+    check_counters();
+  endtask
+
+  // Raw to corrected, with codeword n0 cut in the decoder by a BIST start or met by a lane
+  // restart, then the deskew run after the relock. The reference sequencer's predictions
+  // follow neither a switch of source nor a deskew restart, so model_mode stays off and each
+  // deskew run is checked against the strobes recorded at the ports. The general monitor
+  // still maps each run to its transmitted codewords, checks the marker that starts it and
+  // each FEC count, and holds each stage of a round to its stream through expect_raw.
+  typedef struct {
+    longint t;
+    int n;
+    int index;
+    bit raw;
+  } port_strobe;
+
+  bit run_recording = 1'b0;
+  port_strobe run_strobes[$];
+  int run_events[$];
+  int run_reported = -1;
+
+  always @(negedge clk)
+    if (run_recording && rst_n === 1'b1) begin
+      if (trig_strobe === 1'b1)
+        run_strobes.push_back('{cycle, int'(trig_stamp), int'(trig_block), trig_cause[0]});
+      if (trig_fec_strobe === 1'b1) begin
+        run_events.push_back(int'(trig_fec_stamp));
+        if (int'(trig_fec_stamp) > run_reported)
+          run_reported = int'(trig_fec_stamp);
+      end
+    end
+
+  task automatic record_run();
+    run_strobes.delete();
+    run_events.delete();
+    run_reported = -1;
+    run_recording = 1'b1;
+  endtask
+
+  function automatic bit lanes_complete(int serial);
+    if (serial >= codewords.size())
+      return 1'b0;
+    return codewords[serial].last_word_cycle >= 0;
+  endfunction
+
+  task automatic wait_lanes_complete(int serial);
+    while (!lanes_complete(serial))
+      wait_cycles(1);
+  endtask
+
+  // first group of codeword 0 and of the first corrected codeword only fill the descrambler
+  function automatic int first_delivered(int n, int corrected_from);
+    return (n % am_spacing == 0 ? 20 : 0) + (n == 0 || n == corrected_from ? 4 : 0);
+  endfunction
+
+  // One strobe for every pair in order from codeword 0 of the run, raw below corrected_from
+  // and corrected from it on, and a corrected codeword exactly when the decoder reported it.
+  // Unless settled, the last codeword may still be on its way.
+  task automatic check_run(string run, int corrected_from, int minimum, bit settled);
+    port_strobe strobe;
+    int n;
+    int index;
+    int complete;
+    int unreported;
+    int first_unreported;
+    bit delivered[int];
+    bit reported[int];
+
+    // pairs in order
+    n = 0;
+    index = first_delivered(0, corrected_from);
+    complete = -1;
+    foreach (run_strobes[k]) begin
+      strobe = run_strobes[k];
+      if (strobe.n != n || strobe.index != index) begin
+        fail($sformatf("%s: block strobe in cycle %0d for codeword %0d block %0d, expected codeword %0d block %0d",
+                       run, strobe.t, strobe.n, strobe.index, n, index));
+        break;
+      end
+      if (strobe.raw != (n < corrected_from)) begin
+        fail($sformatf("%s: block strobe in cycle %0d for codeword %0d block %0d from the %s stream", run, strobe.t, n,
+                       index, strobe.raw ? "raw" : "corrected"));
+        break;
+      end
+      if (index == 78)
+        complete = n;
+      index += 2;
+      if (index > 78) begin
+        n++;
+        index = first_delivered(n, corrected_from);
+      end
+    end
+    if (settled && run_strobes.size() > 0 && run_strobes[run_strobes.size() - 1].index != 78)
+      fail($sformatf("%s: delivery stops at block %0d of codeword %0d", run, run_strobes[run_strobes.size() - 1].index,
+                     run_strobes[run_strobes.size() - 1].n));
+    if (run_strobes.size() == 0)
+      fail($sformatf("%s: no block strobe, FEC events for %0d codewords up to codeword %0d", run, run_events.size(),
+                     run_reported));
+    else if (complete < minimum)
+      fail($sformatf("%s: delivered in order up to codeword %0d, expected at least up to codeword %0d", run, complete,
+                     minimum));
+
+    // events and block strobes
+    foreach (run_strobes[k])
+      delivered[run_strobes[k].n] = 1'b1;
+    unreported = 0;
+    foreach (run_events[k]) begin
+      reported[run_events[k]] = 1'b1;
+      if (!delivered.exists(run_events[k])) begin
+        if (unreported == 0)
+          first_unreported = run_events[k];
+        unreported++;
+      end
+    end
+    if (unreported > 0)
+      fail($sformatf("%s: FEC events without block strobes for %0d codewords, the first codeword %0d", run, unreported,
+                     first_unreported));
+    for (int c = corrected_from; c <= (settled ? complete : complete - 1); c++)
+      if (!reported.exists(c))
+        fail($sformatf("%s: codeword %0d delivered corrected without its FEC event", run, c));
+    if (complete >= 0)
+      note($sformatf("%s: %0d block strobes, codewords 0 to %0d delivered%s, %0d FEC events", run, run_strobes.size(),
+                     complete, corrected_from <= 0 ? " corrected" :
+                     complete < corrected_from ? " raw" : $sformatf(", corrected from %0d", corrected_from),
+                     run_events.size()));
+  endtask
+
+  // decoder off with its rail up
+  task automatic decoder_isolate();
+    dec_iso_en = 1'b1;
+    assert_decoder_inactive(1'b1);
+    wait_cycles(4);
+    dec_rst_n = 1'b0;
+  endtask
+
+  // One round from the decoder off with its rail up. Position is the cycle after the last
+  // lane word of codeword n0-1 at which the power-up starts, and delay the cycle after n0's
+  // beat 0 at which the BIST start or the AM_SPACING write begins, or with lanes_first after
+  // that last lane word, so that n0 is not yet complete at the lanes.
+  task automatic switch_round(bit bist_start, int raw_count, int position, int delay, bit lanes_first = 1'b0);
+    string run;
+    string action;
+    logic [31:0] status;
+    longint busy_read;
+    longint active;
+    int serial;
+    int waited;
+
+    // a new deskew run, delivered raw
+    write_am_spacing(am_spacing);
+    wait_cycles(400);
+    epoch_valid = 1'b0;
+    expect_raw = 1;
+    record_run();
+    wait_for_epoch(20000);
+    check_status(32'h0000_005F, 32'h0000_007F);
+
+    // decoder on between the starts of codewords n0-1 and n0
+    serial = epoch_base + raw_count - 1;
+    wait_lanes_complete(serial);
+    while (cycle < codewords[serial].last_word_cycle + position)
+      wait_cycles(1);
+    expect_raw = 2;
+    decoder_power_up();
+    active = cycle;
+    action = bist_start ? "BIST start" : "AM_SPACING write";
+    if (lanes_first) begin
+      while (cycle < codewords[serial].last_word_cycle + delay)
+        wait_cycles(1);
+      note($sformatf("decoder active from cycle %0d, %s in cycle %0d, before codeword %0d is complete at the lanes",
+                     active, action, cycle, raw_count));
+    end else begin
+      wait_lanes_complete(serial + 1);
+      while (cycle < beat_zero(serial + 1) + delay)
+        wait_cycles(1);
+      note($sformatf("decoder active from cycle %0d, codeword %0d from cycle %0d, %s in cycle %0d", active, raw_count,
+                     beat_zero(serial + 1), action, cycle));
+    end
+
+    // lanes restarted by BIST, whose end starts the lock, or by the write
+    if (bist_start) begin
+      run = $sformatf("switch at codeword %0d with BIST", raw_count);
+      write_register(BIST_CONTROL_ADDRESS, 32'h1);
+      waited = 0;
+      do begin
+        busy_read = cycle;
+        read_register(BIST_STATUS_ADDRESS, status);
+        if (waited == 0 && (status[0] !== 1'b1 || status[1] !== 1'b0))
+          fail($sformatf("BIST_STATUS %h just after the start", status));
+        if (status[1] !== 1'b1)
+          wait_cycles(20);
+        waited++;
+      end while (status[1] !== 1'b1 && waited < 1000);
+      if (status !== 32'h003F_F002)
+        fail($sformatf("%s: BIST_STATUS %h, expected 003ff002", run, status));
+      restart_lanes(busy_read, cycle);
+    end else begin
+      run = $sformatf("switch at codeword %0d with a lane restart", raw_count);
+      write_am_spacing(am_spacing);
+      wait_cycles(400);
+    end
+
+    // raw delivery up to n0-1, and the new run corrected from its first block
+    // A lane restart finishes the codeword being sent, so n0, once it has started, leaves
+    // the decoder whole.
+    check_run(run, raw_count, bist_start || lanes_first ? raw_count - 1 : raw_count, 1'b1);
+    run = {run, ", the next deskew run"};
+    epoch_valid = 1'b0;
+    expect_raw = 0;
+    record_run();
+    waited = 0;
+    while (run_reported < am_spacing + 2 && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check_run(run, 0, am_spacing + 1, 1'b0);
+    check_status(32'h0000_003F, 32'h0000_007F);
+    run_recording = 1'b0;
+    expect_raw = 2;
+    decoder_isolate();
+  endtask
+
+  task automatic switch_bist_phase();
+    tx_spacing = $urandom_range(8, 12);
+    setup_lanes(100);
+    set_line_phases(1'b0);
+    error_minimum = 0;
+    error_maximum = 15;
+    power_on(16, 1'b0);
+    read_identity();
+    am_spacing = tx_spacing;
+    note($sformatf("AM_SPACING %0d", am_spacing));
+
+    // every block strobes, every codeword out of the decoder gives its event
+    write_comparator(0, '0, '0);
+    write_compare_enable(16'h0001);
+    write_sequence(1, 0, 0, 0, 0);
+    write_event_control(1'b1, 1'b1, 0);
+    write_control(1'b1, 1'b0, 1'b0);
+    monitor_enable = 1'b1;
+    start_traffic(VALID_LINE);
+
+    // BIST as n0 starts to enter, half-way in and at its end
+    switch_round(1'b1, $urandom_range(60, 120), $urandom_range(0, 32), 0);
+    switch_round(1'b1, $urandom_range(60, 120), $urandom_range(0, 32), 25);
+    switch_round(1'b1, $urandom_range(60, 120), $urandom_range(0, 32), 50);
+
+    // lane restart before n0 is complete at the lanes, and while it enters
+    switch_round(1'b0, $urandom_range(60, 120), $urandom_range(0, 20), 40, 1'b1);
+    switch_round(1'b0, $urandom_range(60, 120), $urandom_range(0, 32), $urandom_range(0, 40));
+    stop_traffic(600);
     check_counters();
   endtask
 
@@ -2962,6 +3218,165 @@ module trig_slice_tb;
     expect_register(CODEWORD_COUNT_ADDRESS, 32'(counter_codewords));
   endtask
 
+  // A match-all comparator as a one-step sequence makes every block beat strobe, so every
+  // capture entry carries its trigger bit.
+  localparam int CAPTURE_DRAIN = 500;
+  localparam int CAPTURE_POST_TRIGGER = 128;
+
+  task automatic wait_for_block_beats();
+    int strobes_before;
+    strobes_before = block_strobes_total;
+    for (int i = 0; i < 3000 && block_strobes_total == strobes_before; i++)
+      wait_cycles(1);
+    if (block_strobes_total == strobes_before)
+      fail("no block strobe after the traffic started");
+  endtask
+
+  task automatic wait_capture_stopped(output logic [31:0] pointer);
+    longint start;
+    start = cycle;
+    do begin
+      wait_cycles(20);
+      read_register(CAPTURE_POINTER_ADDRESS, pointer);
+    end while (pointer[9] !== 1'b1 && cycle - start < 3000);
+    if (pointer[9] !== 1'b1)
+      fail($sformatf("capture not stopped by a trigger within %0d cycles, CAPTURE_POINTER %h", cycle - start, pointer));
+  endtask
+
+  // Capture is stopped by a trigger so that the next entry is 255, with its start written
+  // while no block beat flows so that the first beat is the trigger entry whatever the start
+  // cycle. A second start and stop, again without beats, clear the stopped bit.
+  task automatic capture_rest_at_last_entry();
+    logic [31:0] pointer;
+    int first;
+    read_register(CAPTURE_POINTER_ADDRESS, pointer);
+    first = int'(pointer[7:0]);
+    write_register(POST_TRIGGER_ADDRESS, 32'((254 - first + 256) % 256));
+    write_control(1'b1, 1'b1, 1'b1);
+    start_traffic(VALID_LINE);
+    wait_capture_stopped(pointer);
+    stop_traffic(CAPTURE_DRAIN);
+    if (pointer[23:0] !== {8'(first), 6'b0, 1'b1, first == 255, 8'hFF})
+      fail($sformatf("capture started at entry %0d without beats and stopped by a trigger: CAPTURE_POINTER %h, expected %h",
+                     first, pointer[23:0], {8'(first), 6'b0, 1'b1, first == 255, 8'hFF}));
+    write_control(1'b1, 1'b1, 1'b0);
+    write_control(1'b1, 1'b0, 1'b0);
+    expect_register(CAPTURE_POINTER_ADDRESS, 32'h0FF, 32'h3FF);
+  endtask
+
+  // a start with beats flowing at entry 255, stopped by software or by its trigger
+  task automatic capture_start_round(int round, bit stop_on_trigger, int position, int delay);
+    logic [31:0] pointer;
+    logic [159:0] value;
+    int written;
+    capture_rest_at_last_entry();
+    write_register(POST_TRIGGER_ADDRESS, 32'(CAPTURE_POST_TRIGGER));
+    start_traffic(VALID_LINE);
+    wait_for_block_beats();
+    wait_codeword_position(position);
+    write_control(1'b1, 1'b1, stop_on_trigger);
+    if (delay > 0)
+      wait_cycles(delay);
+    else
+      wait_capture_stopped(pointer);
+    write_control(1'b1, 1'b0, 1'b0);
+    stop_traffic(CAPTURE_DRAIN);
+
+    // the pointer leaves entry 255 only by writing it
+    read_register(CAPTURE_POINTER_ADDRESS, pointer);
+    written = (int'(pointer[7:0]) + 1) % 256;
+    if (written == 0) begin
+      fail($sformatf("round %0d: no entry written, CAPTURE_POINTER %h", round, pointer[23:0]));
+      return;
+    end
+    if (pointer[8] !== 1'b1)
+      fail($sformatf("round %0d: CAPTURE_POINTER reads %h after entries 255 to %0d were written, wrapped bit clear",
+                     round, pointer[23:0], (written + 254) % 256));
+    if (stop_on_trigger) begin
+      if (pointer[23:16] !== 8'hFF)
+        fail($sformatf("round %0d: trigger entry %0d, expected 255, the first entry written after the start (CAPTURE_POINTER %h)",
+                       round, pointer[23:16], pointer[23:0]));
+      read_entry(255, value);
+      if (value[135] !== 1'b1)
+        fail($sformatf("round %0d: entry 255 lacks its trigger bit", round));
+      if (pointer[9] === 1'b1 ? written - 1 != CAPTURE_POST_TRIGGER : written - 1 >= CAPTURE_POST_TRIGGER)
+        fail($sformatf("round %0d: %0d entries written after entry 255 with the stopped bit %b, POST_TRIGGER %0d",
+                       round, written - 1, pointer[9], CAPTURE_POST_TRIGGER));
+      if (delay == 0 && pointer[9] !== 1'b1)
+        fail($sformatf("round %0d: stopped bit clear after the stop by trigger", round));
+    end else if (pointer[9] !== 1'b0) begin
+      fail($sformatf("round %0d: stopped bit set without CAPTURE_STOP_ON_TRIGGER", round));
+    end
+    check_capture(written < 40 ? written : 40);
+    note($sformatf("round %0d: CONTROL %0d, %0d entries from entry 255, CAPTURE_POINTER %h", round,
+                   stop_on_trigger ? 7 : 3, written, pointer[23:0]));
+  endtask
+
+  // a start with beats flowing after a software stop, whose first entry is its trigger entry
+  task automatic capture_restart_case(int position, int delay);
+    logic [31:0] rest;
+    logic [31:0] pointer;
+    logic [31:0] expected;
+    logic [159:0] value;
+    int first;
+    start_traffic(VALID_LINE);
+    wait_for_block_beats();
+    wait_cycles($urandom_range(0, 54));
+    write_control(1'b1, 1'b1, 1'b0);
+    wait_cycles(delay);
+    write_control(1'b1, 1'b0, 1'b0);
+    read_register(CAPTURE_POINTER_ADDRESS, rest);
+    first = int'(rest[7:0]);
+    wait_codeword_position(position);
+    write_control(1'b1, 1'b1, 1'b1);
+    wait_capture_stopped(pointer);
+    write_control(1'b1, 1'b0, 1'b0);
+    stop_traffic(CAPTURE_DRAIN);
+    expected = {8'b0, 8'(first), 6'b0, 1'b1, first + CAPTURE_POST_TRIGGER >= 255, 8'(first + CAPTURE_POST_TRIGGER + 1)};
+    if (pointer[23:0] !== expected[23:0])
+      fail($sformatf("start at entry %0d after a software stop: CAPTURE_POINTER %h, expected %h", first, pointer[23:0],
+                     expected[23:0]));
+    read_entry(first, value);
+    if (value[135] !== 1'b1)
+      fail($sformatf("entry %0d, the first after a software stop, lacks its trigger bit", first));
+    check_capture(16);
+    note($sformatf("start at entry %0d after a software stop: CAPTURE_POINTER %h", first, pointer[23:0]));
+  endtask
+
+  // TRIGGER_ARM and the trigger configuration stay as set for the whole phase, so the reference
+  // sequencer's strobe and capture predictions hold through every change of the capture bits.
+  task automatic capture_start_phase();
+    setup_lanes(100);
+    set_line_phases(1'b0);
+    error_minimum = 0;
+    error_maximum = 15;
+    latency_constant = 1'b1;
+    power_on(16, 1'b1);
+    read_identity();
+    write_am_spacing(8);
+    restart_allowed = 1'b0;
+    write_comparator(0, '0, '0);
+    write_compare_enable(16'h0001);
+    write_sequence(1, 0, 0, 0, 0);
+    model_mode = 1'b1;
+    expect_raw = 0;
+    monitor_enable = 1'b1;
+    write_control(1'b1, 1'b0, 1'b0);
+    start_traffic(VALID_LINE);
+    wait_for_epoch(20000);
+    stop_traffic(CAPTURE_DRAIN);
+
+    // starts spread over the codeword period, most meeting a block beat
+    for (int round = 0; round < 8; round++)
+      capture_start_round(round, round % 2 == 1, round * 7, 20 + round * 20 / 7);
+    capture_start_round(8, 1'b1, 3, 0);
+    capture_start_round(9, 1'b1, 31, 0);
+
+    for (int i = 0; i < 4; i++)
+      capture_restart_case(14 * i, 20 + 7 * i);
+    check_counters();
+  endtask
+
   // codeword count wrap: one marker period of lane words sent again and again with the
   // decoder off, so that more than 2^16 codewords are delivered in one deskew run; block 79
   // of every codeword is a tag that the only armed comparator matches
@@ -3285,7 +3700,7 @@ module trig_slice_tb;
   // writes is its trigger entry.
 
   // A SEQUENCE write reaches the strobe through the step select, the match register and the
-  // strobe register, two cycles after its response. The run allows it 8 cycles.
+  // strobe register, two cycles after its response. The phase allows it 8 cycles.
   localparam int SEQUENCE_SETTLE = 8;
 
   bit reconfigure_check = 1'b0;
@@ -3309,7 +3724,7 @@ module trig_slice_tb;
     end
   end
 
-  task automatic run_reconfigure();
+  task automatic reconfigure_phase();
     longint resume_from;
     int resumed;
     logic [31:0] start_pointer;
@@ -3324,7 +3739,7 @@ module trig_slice_tb;
     bring_up(1'b1, VALID_LINE);
 
     // The general strobe and capture checks predict from a fixed configuration, so both
-    // prediction modes stay off and this run's monitor and capture reads decide. Arm, order,
+    // prediction modes stay off and this phase's monitor and capture reads decide. Arm, order,
     // source and disarm checks still apply.
     match_all_mode = 1'b0;
     model_mode = 1'b0;
@@ -3393,6 +3808,168 @@ module trig_slice_tb;
     write_control(1'b1, 1'b0, 1'b0);
     stop_traffic(600);
     check_counters();
+  endtask
+
+  // A phase of a run starts as a fresh run does. The traffic stops, the end-of-run checks judge
+  // the phase that ends, and the bench's queues, logs, counts, modes and checks return to their
+  // values at time 0. Values read only behind a flag cleared here are left as they are, and
+  // power_on clears the comparators' pattern and mask. The phase then powers the slice on from
+  // reset, as its own run does.
+  task automatic next_phase(string name);
+    stop_traffic(600);
+    close_checks();
+
+    // A fresh run starts while clk is low ahead of the rising edge that sets axi_clk. A phase
+    // starts a quarter cycle after the falling edge before that rising edge, once the lane
+    // driver of the falling edge has run. The random draws start again from the run's seed
+    // there, so that each phase draws what it would as a run of its own.
+    do
+      @(negedge clk);
+    while (axi_clk !== 1'b0);
+    #(period_ns / 4.0);
+    void'($urandom(seed));
+    note($sformatf("phase %s starts", name));
+
+    // transmit side and lanes
+    codewords.delete();
+    tx_spacing = 8;
+    since_marker = 0;
+    tx_history = 58'h2A5_1234_5678_9ABC;
+    error_minimum = 0;
+    error_maximum = 0;
+    parity_errors_only = 1'b0;
+    uncorrectable_period = 0;
+    corrupt_marker_lane = -1;
+    corrupt_marker_remaining = 0;
+    special_blocks.delete();
+    source_queue.delete();
+    frame_number = 0;
+    data_run_maximum = 12;
+    force_control_groups = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].delete();
+      lane_pushed[l] = 0;
+      lane_popped[l] = 0;
+      pending_serial[l].delete();
+      pending_end[l].delete();
+      opening_serial[l].delete();
+      opening_bit[l].delete();
+      line_accumulator[l] = 0;
+      burst_window[l].delete();
+    end
+    valid_mode = VALID_OFF;
+    full_phase = 0;
+
+    // trigger configuration and the reference sequencer
+    n_cmp = 0;
+    compare_enable = '0;
+    sequence_length = 1;
+    foreach (sequence_steps[i])
+      sequence_steps[i] = 0;
+    armed = 1'b0;
+    arm_changed = 0;
+    arm_writing = 1'b0;
+    arm_gap = 1'b0;
+    write_accepted = 1'b0;
+    write_response_cycle = 0;
+    arm_response = -1;
+    block_strobe_cycle = -1;
+    arm_start_due = -1;
+    arm_start_pair = "";
+    count_enable = 1'b0;
+    uncorrectable_enable = 1'b0;
+    count_threshold = 8;
+    model_step = 0;
+
+    // checking modes, deskew runs and lock timing
+    match_all_mode = 1'b0;
+    model_mode = 1'b0;
+    expect_raw = 0;
+    content_checks = 1'b1;
+    latency_constant = 1'b0;
+    fec_while_inactive_allowed = 1'b0;
+    decoder_inactive = 1'b0;
+    decoder_inactive_changed = 0;
+    last_activation = -1000;
+    last_deactivation = -1000;
+    last_strobe_cycle = 0;
+    epoch = 0;
+    epoch_valid = 1'b0;
+    epoch_base = 0;
+    restart_allowed = 1'b0;
+    restart_sticky = 1'b0;
+    garble_low = 1 << 30;
+    garble_high = 1 << 30;
+    epochs_started = 0;
+    last_valid = 1'b0;
+    fec_last_valid = 1'b0;
+    lock_check = 1'b0;
+    am_spacing = 4096;
+
+    // counts, latencies and logs
+    block_strobes = 0;
+    fec_strobes = 0;
+    block_strobes_total = 0;
+    fec_strobes_total = 0;
+    marked_entries = 0;
+    fec_count_sum = 0;
+    fec_uncorrectable = 0;
+    disabled_cause_strobes = 0;
+    same_cycle_strobes = 0;
+    source_switches = 0;
+    codewords_delivered = 0;
+    lost_codewords_maximum = 0;
+    counter_codewords = 0;
+    counter_corrected = 0;
+    counter_uncorrectable = 0;
+    clear_latency();
+    last_block_seen = 1'b0;
+    fec_times.delete();
+    beat_log.delete();
+    predicted_strobes.delete();
+    predicted_fec.delete();
+    predict_next = 0;
+    fec_seen.delete();
+    capture_base = 0;
+    read_cycles = 0;
+    reads = 0;
+
+    // monitors, resets and the AXI master
+    monitor_enable = 1'b0;
+    outputs_known_check = 1'b0;
+    clamp_hold_check = 1'b0;
+    clamp_open_check = 1'b0;
+    axi_abort = 1'b0;
+    axi_resets = 0;
+    axi_reset_check = 1'b0;
+    axi_timeout = 4000;
+    last_drive_point = -1.0;
+    core_reset_asserted = -1;
+    core_reset_released = -1;
+    decoder_reset_asserted = -1;
+    capture_reference_read = 1'b0;
+
+    // checks of the phases
+    reconfigure_check = 1'b0;
+    sequence_quiet = 1'b0;
+    sequence_restoring = 1'b0;
+    sequence_quiet_from = 0;
+    reconfigure_last_strobe = -1;
+    reconfigure_strobes = 0;
+    run_recording = 1'b0;
+    run_strobes.delete();
+    run_events.delete();
+    run_reported = -1;
+  endtask
+
+  // Three phases, each from power-up: configuration written while armed, capture starts that
+  // meet a block beat, and switches to corrected cut by BIST or a lane restart.
+  task automatic run_reconfigure();
+    reconfigure_phase();
+    next_phase("capture_start");
+    capture_start_phase();
+    next_phase("switch_bist");
+    switch_bist_phase();
   endtask
 
   // main
