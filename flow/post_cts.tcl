@@ -301,24 +301,159 @@ if {[info exists ::env(CLOCK_GATE_EARLY_PS)]} {
 # axi_clk against clk
 # The tree builder balances each clock alone. The crossings between the two clocks are
 # timed as single-cycle paths, so buffers at the root of the earlier tree bring its
-# mean arrival at the registers within 10 ps of the other's at the slow corner.
+# mean arrival at the registers within 10 ps of the other's at the slow corner. A
+# BUFx4 there adds about 24 ps, so one step can overshoot the window. On run 38's tree
+# step axi_clk overshot by 11.4 ps, a buffer at the root of clk then made every clk
+# register 12.8 ps later, and the axi_clk port registers came within 0.5 ps of their
+# 270 ps at SS. Each step therefore takes the flavour of BUFx4 (L, R or SL) that leaves
+# the smaller gap, and the loop ends when no flavour narrows it.
+proc clock_gap {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+
 if {[$block findBTerm axi_clk] ne "NULL"} {
+  set flavours {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
   for {set added 0} {$added < 24} {incr added} {
-    set clk_mean [mean_clock_arrival clk slow]
-    set axi_mean [mean_clock_arrival axi_clk slow]
-    puts [format "post_cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
-    if {abs($clk_mean - $axi_mean) <= 10} {
+    set gap [clock_gap]
+    puts [format "post_cts: mean arrival clk %.1f ps, axi_clk %.1f ps" \
+      [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
+    if {abs($gap) <= 10} {
       break
     }
-    if {abs($clk_mean - $axi_mean) > 250} {
+    if {abs($gap) > 250} {
       error "post_cts: the trees of clk and axi_clk differ by more than 250 ps, which root buffers should not mend"
     }
-    set early [expr {$clk_mean < $axi_mean ? "clk" : "axi_clk"}]
+    set early [expr {$gap < 0 ? "clk" : "axi_clk"}]
     set root [[$block findBTerm $early] getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] \
+    insert_buffer -buffer_cell [lindex $flavours 0] -net [$root getName] \
       -buffer_name ${early}_balance_$added -net_name ${early}_balanced_$added
     estimate_parasitics -placement
+
+    # insert_buffer appends a number to the name that it is given
+    set buffer ""
+    foreach iterm [$root getITerms] {
+      if {[string match ${early}_balance_${added}* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set best ""
+    foreach flavour $flavours {
+      $buffer swapMaster [[ord::get_db] findMaster $flavour]
+      estimate_parasitics -placement
+      set remaining [expr {abs([clock_gap])}]
+      if {$best eq "" || $remaining < [lindex $best 1]} {
+        set best [list $flavour $remaining]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+
+    # take the buffer back if no flavour narrowed the gap
+    if {[lindex $best 1] >= abs($gap)} {
+      set balanced [[$buffer findITerm Y] getNet]
+      foreach iterm [$balanced getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $root
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $balanced
+      estimate_parasitics -placement
+      puts [format "post_cts: no flavour narrows the gap of %.1f ps" $gap]
+      break
+    }
   }
+}
+
+# port-register subtrees between their two bounds
+# Sign-off holds each clock's port registers within 44.4 ps of the mean arrival of its
+# registers, and the project holds them to 270 ps at SS (specification, section Clocks).
+# On run 38 the clk port registers led the mean by 46.5 ps after routing and the latest
+# stood at 264.1 ps. The roots and branches of each clock's subtrees take the flavours
+# (SL, R or L) that leave the larger of the two smaller margins at SS. The port skew
+# limit is sign-off's at SS, 5% of the clk period, and serves axi_clk as well.
+proc port_tree {roots} {
+  set branches {}
+  set names {}
+  foreach root $roots {
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set branch [$iterm getInst]
+      lappend branches $branch
+      foreach leaf_iterm [[[$branch findITerm Y] getNet] getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+          continue
+        }
+        foreach register_iterm [[[[$leaf_iterm getInst] findITerm Y] getNet] getITerms] {
+          if {![$register_iterm isOutputSignal]} {
+            dict set names "[[$register_iterm getInst] getName]/[[$register_iterm getMTerm] getName]" 1
+          }
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $names [string map {\\ ""} [get_full_name $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return [list $branches $pins]
+}
+
+set ::port_skew_limit 44.4
+proc port_margins {clock pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set lead [expr {[mean_clock_arrival $clock slow] - [tcl::mathfunc::min {*}$arrivals]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {$::port_skew_limit - $lead}] [expr {270.0 - $latest}]]
+}
+
+set port_roots {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_port_root_* [$inst getName]]} {
+    lassign [port_tree [list $inst]] branches pins
+    if {![llength $pins]} {
+      error "post_cts: [$inst getName] reaches no register"
+    }
+    dict lappend port_roots [get_name [lindex [get_property [lindex $pins 0] clocks] 0]] $inst
+  }
+}
+dict for {clock roots} $port_roots {
+  lassign [port_tree $roots] branches pins
+  set best ""
+  foreach root_flavour {SL R L} {
+    foreach branch_flavour {SL R L} {
+      foreach root $roots {
+        $root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$root_flavour]
+      }
+      foreach branch $branches {
+        $branch swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$branch_flavour]
+      }
+      estimate_parasitics -placement
+      lassign [port_margins $clock $pins] lead_margin late_margin
+      set margin [expr {min($lead_margin, $late_margin)}]
+      if {$best eq "" || $margin > [lindex $best 2]} {
+        set best [list $root_flavour $branch_flavour $margin $lead_margin $late_margin]
+      }
+    }
+  }
+  lassign $best root_flavour branch_flavour margin lead_margin late_margin
+  foreach root $roots {
+    $root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$root_flavour]
+  }
+  foreach branch $branches {
+    $branch swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$branch_flavour]
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: %s port subtrees with %s roots and %s branches, %.1f ps inside the port skew and %.1f ps inside 270 ps" \
+    $clock $root_flavour $branch_flavour $lead_margin $late_margin]
 }
 
 # hold delay cells
