@@ -367,12 +367,17 @@ if {[$block findBTerm axi_clk] ne "NULL"} {
 }
 
 # port-register subtrees between their two bounds
-# Sign-off holds each clock's port registers within 44.4 ps of the mean arrival of its
-# registers, and the project holds them to 270 ps at SS (specification, section Clocks).
-# On run 38 the clk port registers led the mean by 46.5 ps after routing and the latest
-# stood at 264.1 ps. The roots and branches of each clock's subtrees take the flavours
-# (SL, R or L) that leave the larger of the two smaller margins at SS. The port skew
-# limit is sign-off's at SS, 5% of the clk period, and serves axi_clk as well.
+# Sign-off holds each clock's port registers within 5% of its period of the mean arrival
+# of its registers at SS, and the project holds them to 270 ps (specification, section
+# Clocks). On run 38 the clk port registers led the mean by 46.5 ps after routing, and
+# the latest stood at 264.1 ps. The roots and branches of each clock's subtrees take the
+# flavours (SL, L or R) that leave the larger of the two smaller margins at SS.
+# This step sees the placement estimate with clock wires on M5. On run 38 routing put
+# the clk port registers 33.5 to 36.7 ps later than that estimate and the clock's mean
+# 3.2 ps earlier, so the margins are judged with the port registers 35 ps later and the
+# mean 3 ps earlier than estimated.
+set ::port_routing_offset 35.0
+set ::mean_routing_offset -3.0
 proc port_tree {roots} {
   set branches {}
   set names {}
@@ -404,15 +409,16 @@ proc port_tree {roots} {
   return [list $branches $pins]
 }
 
-set ::port_skew_limit 44.4
 proc port_margins {clock pins} {
   set arrivals {}
   foreach pin $pins {
     lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   }
-  set lead [expr {[mean_clock_arrival $clock slow] - [tcl::mathfunc::min {*}$arrivals]}]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  return [list [expr {$::port_skew_limit - $lead}] [expr {270.0 - $latest}]]
+  set mean [expr {[mean_clock_arrival $clock slow] + $::mean_routing_offset}]
+  set earliest [expr {[tcl::mathfunc::min {*}$arrivals] + $::port_routing_offset}]
+  set latest [expr {[tcl::mathfunc::max {*}$arrivals] + $::port_routing_offset}]
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  return [list [expr {$limit - ($mean - $earliest)}] [expr {270.0 - $latest}]]
 }
 
 set port_roots {}
@@ -428,8 +434,8 @@ foreach inst [$block getInsts] {
 dict for {clock roots} $port_roots {
   lassign [port_tree $roots] branches pins
   set best ""
-  foreach root_flavour {SL R L} {
-    foreach branch_flavour {SL R L} {
+  foreach root_flavour {SL L R} {
+    foreach branch_flavour {SL L R} {
       foreach root $roots {
         $root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$root_flavour]
       }
@@ -439,6 +445,8 @@ dict for {clock roots} $port_roots {
       estimate_parasitics -placement
       lassign [port_margins $clock $pins] lead_margin late_margin
       set margin [expr {min($lead_margin, $late_margin)}]
+      puts [format "post_cts: %s port subtrees with %s roots and %s branches would leave %.1f ps inside the port skew and %.1f ps inside 270 ps" \
+        $clock $root_flavour $branch_flavour $lead_margin $late_margin]
       if {$best eq "" || $margin > [lindex $best 2]} {
         set best [list $root_flavour $branch_flavour $margin $lead_margin $late_margin]
       }
