@@ -77,10 +77,15 @@ global route, is moved toward it: an early one gets a ``BUFx2`` ahead of it, and
 becomes SLVT or has the buffer that feeds it upsized. A leaf buffer that the tree leaves more than 10 um
 from its registers is moved to their centre. The ``axi_clk`` tree is shorter than that of
 ``clk`` and gets buffers at its root until their mean arrivals at the registers lie within
-10 ps at SS. The top's port registers of each clock hang on a subtree of their own, a root
-buffer under the net four levels above their leaves, a branch for every 24 registers and a
-leaf for every eight, so that they arrive one buffer level ahead of the other registers and
-within the insertion figure below. The gate step leaves them out of the free tree's mean. "Clock trees of both levels" and "Slew repair in the partition and the
+10 ps at SS, each a ``BUFx4`` of the flavour that leaves the smaller gap. The top's port
+registers of each clock hang on a subtree of their own, a root buffer under the net four
+levels above their leaves, a branch for every 24 registers and a leaf for every eight, so
+that they arrive one buffer level ahead of the other registers. The gate step leaves them
+out of the free tree's mean. The roots and branches of each clock's subtrees then take the
+flavour that leaves the larger of two margins at SS, against sign-off's port skew (5% of
+the clock's period) and against the insertion figure below, judged with the port registers
+35 ps later and the mean 3 ps earlier than the tree step's estimate, as routing placed
+them on run 38. "Clock trees of both levels" and "Slew repair in the partition and the
 partition's clock gate at the top" in the run records give the reasons and figures.
 
 The requirements give the trees no figure. Inside each level, every register pair is
