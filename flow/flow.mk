@@ -23,7 +23,6 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 .PHONY: layout partition-layout top-layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
 .PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check rs_decoder-eco-install
-.PHONY: trig_slice-swap trig_slice-swap-install
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -103,31 +102,9 @@ rs_decoder-eco-install:
 	  cp $$file routed_$$file && cp ../eco/$$file $$file || exit 1; \
 	done
 
-# The top's drivers of nets over 95% of the slew limit at FF take their SLVT flavour on
-# the routed database, written as the flow variant swap, whose final report and GDS come
-# from the stock steps. Its result then becomes the top's final database, and the routed
-# database before it is kept as routed_*.
-swap_results = $(FLOW_BUILD)/trig_slice/results/asap7/trig_slice/swap
-trig_slice-swap:
-	$(call orfs,trig_slice) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(FLOW_BUILD)/trig_slice/fast_libs.txt
-	rm -rf $(swap_results) $(FLOW_BUILD)/trig_slice/reports/asap7/trig_slice/swap $(FLOW_BUILD)/trig_slice/logs/asap7/trig_slice/swap
-	mkdir -p $(swap_results) $(FLOW_BUILD)/trig_slice/reports/asap7/trig_slice/swap
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FAST_LIBS_FILE=$(FLOW_BUILD)/trig_slice/fast_libs.txt \
-	  ODB=$(call results,trig_slice)/6_final.odb SPEF=$(call results,trig_slice)/6_final.spef \
-	  SDC=$(FLOW_ROOT)/flow/trig_slice.sdc OUT_ODB=$(swap_results)/6_1_fill.odb \
-	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/slew_swap.tcl
-	cp $(call results,trig_slice)/6_final.sdc $(swap_results)/6_1_fill.sdc
-	$(call orfs,trig_slice) FLOW_VARIANT=swap do-6_report do-gds
-
-trig_slice-swap-install:
-	cd $(call results,trig_slice) && for file in $(eco_files); do \
-	  cp $$file routed_$$file && cp ../swap/$$file $$file || exit 1; \
-	done
-
-# Both levels to GDS: the partition, its ECO and its views, then the top and its slew
-# swap. The ECO holds the test controls at 0, as sign-off's functional modes do. The top's
-# synthesis needs no view of the partition, so under make -j it runs beside the
-# partition's layout.
+# Both levels to GDS: the partition, its ECO and its views, then the top. The ECO holds
+# the test controls at 0, as sign-off's functional modes do. The top's synthesis needs
+# no view of the partition, so under make -j it runs beside the partition's layout.
 layout: top-layout
 
 partition-layout:
@@ -138,8 +115,6 @@ partition-layout:
 
 top-layout: partition-layout trig_slice-synth
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
-	$(MAKE) -C $(FLOW_ROOT) trig_slice-swap
-	$(MAKE) -C $(FLOW_ROOT) trig_slice-swap-install
 	$(MAKE) -C $(FLOW_ROOT) bumps
 
 # slack of each mode at the slow corner, on the placed database
