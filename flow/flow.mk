@@ -22,7 +22,7 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 
 .PHONY: layout partition-layout top-layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
-.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check rs_decoder-eco-install
+.PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check rs_decoder-eco-install trig_slice-eco-install
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -94,16 +94,17 @@ rs_decoder-eco-check trig_slice-eco-check: %-eco-check:
 	  SDC=$(FLOW_ROOT)/flow/$*.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/eco_check.tcl
 
-# The partition's checked ECO result becomes its final database, which its views, the
-# top's GDS and sign-off read. The routed database before the ECO is kept as routed_*.
+# A level's checked ECO result becomes its final database, which the partition's views,
+# the top's GDS, the bump table and sign-off read. The routed database before the ECO is
+# kept as routed_*.
 eco_files = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def
-rs_decoder-eco-install:
-	cd $(call results,rs_decoder) && for file in $(eco_files); do \
+rs_decoder-eco-install trig_slice-eco-install: %-eco-install:
+	cd $(call results,$*) && for file in $(eco_files); do \
 	  cp $$file routed_$$file && cp ../eco/$$file $$file || exit 1; \
 	done
 
-# Both levels to GDS: the partition, its ECO and its views, then the top. The ECO holds
-# the test controls at 0, as sign-off's functional modes do. The top's synthesis needs
+# Both levels to GDS: the partition, its ECO and its views, then the top and its ECO. Each
+# ECO holds the test controls at 0, as sign-off's functional modes do. The top's synthesis needs
 # no view of the partition, so under make -j it runs beside the partition's layout.
 layout: top-layout
 
@@ -115,6 +116,8 @@ partition-layout:
 
 top-layout: partition-layout trig_slice-synth
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
+	$(MAKE) -C $(FLOW_ROOT) trig_slice-eco ECO_HOLD_TEST=1
+	$(MAKE) -C $(FLOW_ROOT) trig_slice-eco-install
 	$(MAKE) -C $(FLOW_ROOT) bumps
 
 # slack of each mode at the slow corner, on the placed database
