@@ -121,10 +121,10 @@ $(STEPS)/handoff-check $(STEPS)/handoff-check-bad: $(STEPS)/%: $(STEPS)/handoff 
 	$(call step,$*,$(MAKE) $*)
 
 # pictures of both routed levels for the documents, scaled from the flow's final reports
-# The partition's picture comes from its ECO, whose result is its final database.
+# Each level's picture comes from its ECO, whose result is its final database.
 pictures:
 	convert build/flow/rs_decoder/reports/asap7/rs_decoder/eco/final_all.webp.png -resize 1600x doc/images/rs_decoder_routed.png
-	convert build/flow/trig_slice/reports/asap7/trig_slice/base/final_all.webp.png -resize 1600x doc/images/trig_slice_routed.png
+	convert build/flow/trig_slice/reports/asap7/trig_slice/eco/final_all.webp.png -resize 1600x doc/images/trig_slice_routed.png
 
 -include flow/flow.mk
 -include flow/handoff.mk
