@@ -108,7 +108,8 @@ $(STEPS)/partition-signoff: partition-layout
 $(STEPS)/top-signoff: top-layout $(STEPS)/partition-signoff
 	$(call step,top-signoff,signoff run signoff/trig_slice.toml -j $(SIGNOFF_JOBS))
 
-$(STEPS)/netlist-checks $(STEPS)/netlist-checks-bad: $(STEPS)/%: top-layout
+# The netlist checks read the final netlists that each level's sign-off writes.
+$(STEPS)/netlist-checks $(STEPS)/netlist-checks-bad: $(STEPS)/%: top-layout $(STEPS)/top-signoff
 	$(call step,$*,$(MAKE) $*)
 
 $(STEPS)/layout-checks $(STEPS)/layout-checks-bad: $(STEPS)/%: $(STEPS)/top-signoff
