@@ -7,8 +7,9 @@ its lane front end to the north and the acquisition link to the south, takes its
 accesses from the west and its power control from the east. What is seen at the ports is
 given in "Interface of trig_slice". These notes give what the chip top must provide, what
 the block assumes of it and how far its views can be trusted. Every figure below comes from
-runs 35 (``rs_decoder``) and 36 (``trig_slice``), the whole ``make signoff`` of commit
-98fad3f, unless a sentence names another run. Both levels pass their sign-off.
+runs 37 (``rs_decoder``) and 40 (``trig_slice``) of release 1.1 and from the sign-off steps
+of ``make signoff`` at commit bff0b89, unless a sentence names another run. Both levels pass
+their sign-off.
 
 Hand-off views
 --------------
@@ -27,7 +28,7 @@ elsewhere). The target fails when any view cannot be written or read back. It al
      - content and source
    * - GDS
      - ``trig_slice.gds``
-     - the top's final GDS as sign-off read it, 115.1 MB. The target holds its cell
+     - the top's final GDS as sign-off read it, 115.0 MB. The target holds its cell
        ``rs_decoder`` to the partition's final GDS (477,611 shapes, 661,698 instances) and
        to the place of ``u_dec`` in the routed top.
    * - LEF abstract
@@ -137,30 +138,30 @@ the pins' insertion delay. The registers at the ports lie within this range.
      - FF (ps)
    * - ``clk``
      - earliest
-     - 211.2
-     - 166.4
-     - 142.9
+     - 225.3
+     - 175.8
+     - 149.1
    * - ``clk``
      - latest
-     - 280.5
-     - 220.5
-     - 188.6
+     - 289.2
+     - 227.2
+     - 194.2
    * - ``axi_clk``
      - earliest
-     - 232.4
-     - 177.4
-     - 147.1
+     - 251.2
+     - 187.8
+     - 153.0
    * - ``axi_clk``
      - latest
-     - 298.2
-     - 223.5
-     - 182.2
+     - 310.1
+     - 231.1
+     - 190.1
 
 A chip register that exchanges data with the block is budgeted as if it were clocked with
 the block's port registers. The chip's tree must therefore reach the block's clock pins
 earlier than such registers by the block's insertion delay at its port registers, about
-245 ps for both clocks at SS, and must treat each pin as a sink with that delay. The clock
-pins load the chip's tree with 4.9 fF (``clk``) and 0.7 fF (``axi_clk``) at SS. The model
+257 ps for ``clk`` and 263 ps for ``axi_clk`` at SS, and must treat each pin as a sink with
+that delay. The clock pins load the chip's tree with 4.9 fF (``clk``) and 0.7 fF (``axi_clk``) at SS. The model
 assumes an ideal edge at the clock pins, so the transition of the chip's driver adds to the
 insertion delay. With a ``BUFx2`` driving the pins this was about 10 ps on ``clk`` and 4 ps
 on ``axi_clk`` at SS on runs 24 and 28, whose clock pin loads were within 0.1 fF of these.
@@ -228,8 +229,8 @@ budgets. A chip top that times the block by its model counts the budget from the
 of the clock arrival range above instead.
 
 Most inputs load the chip's driver with about 1 fF. The east inputs, whose wires run over
-the partition to a repeater in its north band, load it with 12.0 fF (``dec_iso_en``),
-8.1 fF (``dec_rail_good``) and 5.4 fF (``dec_rst_n``), and ``scan_in`` with up to 22.5 fF,
+the partition to a repeater in its north band, load it with 12.7 fF (``dec_iso_en``),
+8.7 fF (``dec_rail_good``) and 14.5 fF (``dec_rst_n``), and ``scan_in`` with up to 8.4 fF,
 at SS. The model assumes an ideal edge at every input, so the chip's driver must be sized
 for these loads.
 
@@ -245,7 +246,7 @@ nominal delays.
 
 ``make handoff-check`` compares every port's setup and hold slack from the model, placed in
 a wrapper with the ``dec_on`` budgets, with flat timing of both final netlists. All 622
-slacks agree within 5.6 ps at SS and 6.3 ps at FF, against a tolerance of 10 ps that the
+slacks agree within 5.8 ps at SS and 6.8 ps at FF, against a tolerance of 10 ps that the
 specification derives. Three things are left out of the model by its kind, and the chip top
 must allow for them:
 
@@ -415,261 +416,261 @@ into ``trig_slice_arcs.csv``.
    * - ``axi_araddr[15:0]``
      - hold
      - ``axi_clk``
-     - 131.3 to 144.9
-     - 109.0 to 118.4
-     - 97.4 to 104.7
+     - 146.4 to 161.5
+     - 116.4 to 127.5
+     - 101.3 to 110.1
    * - ``axi_araddr[15:0]``
      - setup
      - ``axi_clk``
-     - -95.5 to -82.5
-     - -90.2 to -81.7
-     - -84.3 to -77.6
+     - -111.2 to -97.1
+     - -98.7 to -88.7
+     - -89.4 to -81.3
    * - ``axi_aresetn``
      - hold
      - ``axi_clk``
-     - 157.9
-     - 129.9
-     - 115.8
+     - 174.8
+     - 141.5
+     - 125.8
    * - ``axi_aresetn``
      - setup
      - ``axi_clk``
-     - 411.6
-     - 286.4
-     - 215.1
+     - 377.5
+     - 255.1
+     - 185.3
    * - ``axi_arready``
      - clock to output
      - ``axi_clk``
-     - 477.5
-     - 340.4
-     - 264.5
+     - 488.8
+     - 345.9
+     - 267.5
    * - ``axi_arvalid``
      - hold
      - ``axi_clk``
-     - 140.7
-     - 115.6
-     - 102.9
+     - 159.6
+     - 126.1
+     - 108.9
    * - ``axi_arvalid``
      - setup
      - ``axi_clk``
-     - -90.5
-     - -87.1
-     - -82.4
+     - -109.4
+     - -97.6
+     - -88.4
    * - ``axi_awaddr[15:0]``
      - hold
      - ``axi_clk``
-     - 136.5 to 145.9
-     - 112.3 to 119.3
-     - 100.3 to 105.5
+     - 156.5 to 162.4
+     - 124.6 to 128.1
+     - 107.8 to 110.5
    * - ``axi_awaddr[15:0]``
      - setup
      - ``axi_clk``
-     - -96.1 to -85.9
-     - -90.8 to -83.5
-     - -85.0 to -80.0
+     - -112.0 to -106.6
+     - -99.3 to -95.7
+     - -89.8 to -87.4
    * - ``axi_awready``
      - clock to output
      - ``axi_clk``
-     - 468.1
-     - 334.4
-     - 260.7
+     - 506.1
+     - 356.6
+     - 274.9
    * - ``axi_awvalid``
      - hold
      - ``axi_clk``
-     - 142.1
-     - 116.9
-     - 103.9
+     - 158.1
+     - 125.1
+     - 108.2
    * - ``axi_awvalid``
      - setup
      - ``axi_clk``
-     - -92.4
-     - -88.6
-     - -83.5
+     - -107.9
+     - -96.5
+     - -87.7
    * - ``axi_bready``
      - hold
      - ``axi_clk``
-     - 183.6
-     - 143.5
-     - 125.3
+     - 205.8
+     - 155.9
+     - 132.7
    * - ``axi_bready``
      - setup
      - ``axi_clk``
-     - -125.3
-     - -105.6
-     - -93.7
+     - -149.7
+     - -121.4
+     - -103.6
    * - ``axi_bresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 358.5
-     - 264.3
-     - 212.6
+     - 399.9
+     - 289.6
+     - 228.1
    * - ``axi_bvalid``
      - clock to output
      - ``axi_clk``
-     - 425.8
-     - 309.9
-     - 244.5
+     - 407.9
+     - 296.8
+     - 235.3
    * - ``axi_clk``
      - latest clock arrival
      - 
-     - 298.2
-     - 223.5
-     - 182.2
+     - 310.1
+     - 231.1
+     - 190.1
    * - ``axi_clk``
      - earliest clock arrival
      - 
-     - 232.4
-     - 177.4
-     - 147.1
+     - 251.2
+     - 187.8
+     - 153.0
    * - ``axi_rdata[31:0]``
      - clock to output
      - ``axi_clk``
-     - 401.9 to 458.0
-     - 289.8 to 329.5
-     - 228.7 to 259.2
+     - 392.3 to 482.9
+     - 283.7 to 343.3
+     - 224.7 to 267.1
    * - ``axi_rready``
      - hold
      - ``axi_clk``
-     - 177.6
-     - 139.8
-     - 122.1
+     - 192.8
+     - 146.7
+     - 126.0
    * - ``axi_rready``
      - setup
      - ``axi_clk``
-     - -120.7
-     - -102.1
-     - -90.9
+     - -140.1
+     - -114.0
+     - -98.3
    * - ``axi_rresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 395.1
-     - 288.5
-     - 228.7
+     - 409.3
+     - 294.8
+     - 231.4
    * - ``axi_rvalid``
      - clock to output
      - ``axi_clk``
-     - 420.4
-     - 305.2
-     - 241.2
+     - 424.9
+     - 306.2
+     - 240.2
    * - ``axi_wdata[31:0]``
      - hold
      - ``axi_clk``
-     - 117.9 to 146.2
-     - 100.0 to 119.1
-     - 91.4 to 105.0
+     - 149.3 to 165.8
+     - 120.0 to 129.9
+     - 104.4 to 111.1
    * - ``axi_wdata[31:0]``
      - setup
      - ``axi_clk``
-     - -97.0 to -73.6
-     - -91.1 to -71.5
-     - -84.9 to -71.6
+     - -116.1 to -99.9
+     - -101.7 to -91.3
+     - -91.0 to -83.9
    * - ``axi_wready``
      - clock to output
      - ``axi_clk``
-     - 469.2
-     - 335.1
-     - 261.3
+     - 496.6
+     - 350.9
+     - 271.0
    * - ``axi_wstrb[3:0]``
      - hold
      - ``axi_clk``
-     - 137.0 to 145.3
-     - 112.0 to 118.3
-     - 99.4 to 104.1
+     - 156.7 to 163.7
+     - 124.7 to 129.0
+     - 108.0 to 111.0
    * - ``axi_wstrb[3:0]``
      - setup
      - ``axi_clk``
-     - -95.8 to -86.8
-     - -90.1 to -83.8
-     - -84.0 to -79.4
+     - -113.5 to -106.8
+     - -100.2 to -95.8
+     - -90.4 to -87.5
    * - ``axi_wvalid``
      - hold
      - ``axi_clk``
-     - 143.0
-     - 117.4
-     - 104.0
+     - 158.4
+     - 125.1
+     - 108.1
    * - ``axi_wvalid``
      - setup
      - ``axi_clk``
-     - -93.1
-     - -88.6
-     - -83.6
+     - -108.0
+     - -96.4
+     - -87.6
    * - ``clk``
      - latest clock arrival
      - 
-     - 280.5
-     - 220.5
-     - 188.6
+     - 289.2
+     - 227.2
+     - 194.2
    * - ``clk``
      - earliest clock arrival
      - 
-     - 211.2
-     - 166.4
-     - 142.9
+     - 225.3
+     - 175.8
+     - 149.1
    * - ``dec_iso_en``
      - hold
      - ``clk``
-     - 171.3
-     - 123.5
-     - 101.8
+     - 189.0
+     - 138.3
+     - 114.0
    * - ``dec_iso_en``
      - setup
      - ``clk``
-     - -128.0
-     - -95.1
-     - -77.2
+     - -145.7
+     - -110.0
+     - -90.1
    * - ``dec_rail_good``
      - hold
      - ``clk``
-     - 170.5
-     - 123.3
-     - 101.1
+     - 186.8
+     - 135.6
+     - 110.4
    * - ``dec_rail_good``
      - setup
      - ``clk``
-     - -125.4
-     - -93.5
-     - -75.4
+     - -140.8
+     - -104.9
+     - -84.2
    * - ``dec_rst_n``
      - hold
      - ``clk``
-     - 125.1
-     - 95.8
-     - 84.6
+     - 127.1
+     - 93.4
+     - 80.5
    * - ``dec_rst_n``
      - setup
      - ``clk``
-     - -82.7
-     - -70.1
-     - -64.0
+     - -84.4
+     - -67.7
+     - -58.8
    * - ``lane_data[127:0]``
      - hold
      - ``clk``
-     - 97.5 to 137.8
-     - 89.9 to 120.0
-     - 87.2 to 112.1
+     - 108.4 to 138.2
+     - 97.9 to 117.2
+     - 93.4 to 106.9
    * - ``lane_data[127:0]``
      - setup
      - ``clk``
-     - -89.6 to -50.6
-     - -92.0 to -60.9
-     - -91.5 to -67.8
+     - -88.4 to -61.6
+     - -88.4 to -68.6
+     - -86.4 to -73.3
    * - ``lane_valid[3:0]``
      - hold
      - ``clk``
-     - 72.8 to 99.0
-     - 72.3 to 93.6
-     - 74.6 to 93.4
+     - 98.6 to 106.0
+     - 90.6 to 95.1
+     - 88.4 to 91.7
    * - ``lane_valid[3:0]``
      - setup
      - ``clk``
-     - -47.8 to -23.7
-     - -65.1 to -43.0
-     - -72.4 to -54.2
+     - -54.7 to -47.4
+     - -66.6 to -61.6
+     - -70.7 to -67.6
    * - ``rst_n``
      - setup
      - ``clk``
-     - -220.5
-     - -175.4
-     - -152.2
+     - -224.0
+     - -178.2
+     - -154.3
    * - ``scan_en``
      - none
      - 
@@ -679,39 +680,39 @@ into ``trig_slice_arcs.csv``.
    * - ``scan_in[7:0]``
      - hold
      - ``axi_clk``
-     - 149.3
-     - 117.9
-     - 104.7
+     - 170.3
+     - 129.9
+     - 111.9
    * - ``scan_in[7:0]``
      - hold
      - ``clk``
-     - -36.2 to 210.6
-     - -25.2 to 159.9
-     - -11.2 to 136.7
+     - -19.9 to 197.8
+     - -12.2 to 160.1
+     - 0.1 to 139.3
    * - ``scan_in[7:0]``
      - setup
      - ``axi_clk``
-     - -97.2
-     - -88.4
-     - -83.0
+     - -118.0
+     - -100.2
+     - -90.1
    * - ``scan_in[7:0]``
      - setup
      - ``clk``
-     - -175.9 to 79.9
-     - -134.0 to 62.6
-     - -116.4 to 42.9
+     - -159.2 to 63.6
+     - -133.0 to 48.3
+     - -119.0 to 30.1
    * - ``scan_out[7:0]``
      - clock to output
      - ``axi_clk``
-     - 345.1
-     - 255.6
-     - 206.2
+     - 446.9
+     - 321.1
+     - 250.7
    * - ``scan_out[7:0]``
      - clock to output
      - ``clk``
-     - 333.9 to 597.5
-     - 256.8 to 439.2
-     - 214.8 to 357.3
+     - 341.4 to 657.0
+     - 259.1 to 500.4
+     - 213.8 to 412.0
    * - ``test_mode``
      - none
      - 
@@ -721,51 +722,51 @@ into ``trig_slice_arcs.csv``.
    * - ``trig_block[6:0]``
      - clock to output
      - ``clk``
-     - 360.9 to 382.7
-     - 270.8 to 282.2
-     - 221.2 to 228.6
+     - 385.0 to 513.7
+     - 286.1 to 372.1
+     - 232.1 to 292.2
    * - ``trig_cause``
      - clock to output
      - ``clk``
-     - 375.8
-     - 280.5
-     - 228.3
+     - 393.8
+     - 292.4
+     - 235.2
    * - ``trig_fec_cause[1:0]``
      - clock to output
      - ``clk``
-     - 370.6 to 375.3
-     - 275.2 to 278.6
-     - 223.7 to 225.9
+     - 403.2 to 412.8
+     - 296.6 to 302.3
+     - 238.8 to 242.4
    * - ``trig_fec_count[4:0]``
      - clock to output
      - ``clk``
-     - 352.4 to 390.4
-     - 265.8 to 288.8
-     - 218.8 to 234.6
+     - 354.9 to 419.7
+     - 266.4 to 306.7
+     - 218.0 to 245.2
    * - ``trig_fec_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 371.9 to 385.9
-     - 277.9 to 286.8
-     - 226.8 to 233.5
+     - 382.5 to 395.7
+     - 284.8 to 293.7
+     - 231.1 to 237.2
    * - ``trig_fec_strobe``
      - clock to output
      - ``clk``
-     - 463.2
-     - 338.6
-     - 268.0
+     - 450.3
+     - 330.6
+     - 263.2
    * - ``trig_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 372.5 to 381.8
-     - 276.8 to 284.0
-     - 225.7 to 231.4
+     - 355.3 to 397.3
+     - 266.6 to 293.9
+     - 217.9 to 237.7
    * - ``trig_strobe``
      - clock to output
      - ``clk``
-     - 359.5
-     - 269.5
-     - 220.1
+     - 496.3
+     - 359.2
+     - 282.6
 
 .. end of the generated table
 
@@ -791,7 +792,8 @@ Open items
 - OpenROAD reads only the domains and isolation of the UPF. The supply network is checked
   by the project's own script, and no tool checks on the netlist that every ``rs_decoder``
   output passes a clamp.
-- The port registers of ``clk`` arrive between 238.2 and 257.0 ps at SS, as the project's
-  clock check reads them, and the mean of all ``clk`` registers is 278.7 ps. Sign-off's port
-  skew holds them within 44.4 ps of that mean, so the earliest has 3.9 ps to spare, and a
-  change to the block's tree must be read against both figures.
+- The port registers of ``clk`` arrive between 252.5 and 263.2 ps at SS, as the project's
+  clock check reads them, and the mean of all ``clk`` registers is 290.8 ps. Sign-off's port
+  skew holds them within 44.4 ps of that mean, so the earliest has 6.0 ps to spare and the
+  latest lies 6.8 ps under 270 ps, and a change to the block's tree must be read against
+  both figures.

@@ -687,3 +687,65 @@ at the high end, the most even of the seven. Four roots (36g) loaded the tap net
 now serves at most 12 branches and stands at their centre (commit 98fad3f), which leaves
 ``axi_clk`` with one root. Timing of ``dec_on`` at the top alone on 36d's global route was
 +66.7 ps setup at SS and +12.1 ps hold at FF, against +71.4 ps and +13.8 ps on 36a.
+
+Port-register flavours and the root balance, runs 38 and 39
+-----------------------------------------------------------
+
+Run 38 laid out the top on the RTL of release 1.1 with the tree step of release 1.0. The
+``axi_clk`` root balance added ``BUFx4`` buffers of about 24 ps each. From 278.1 ps the
+fifth took ``axi_clk`` to 302.2 ps, 11.4 ps past ``clk``'s 290.8 ps, and a buffer at the root
+of ``clk`` then made every ``clk`` register 12.8 ps later. Sign-off failed the ``clk`` port
+skew, and the ``axi_clk`` port registers came within 0.5 ps of the project's 270 ps::
+
+    fail port_skew/dec_on/SS/clk: 0.046497 ns (at most 0.044444), lane_valid_q[1]$_SDFF_PN0_/CLK at 0.2543, mean 0.3008; 30 of 190 port registers over
+    ok    trig_slice axi_clk slow: port register insertion 269.5 ps at most, 268.4 ps mean, 265.8 ps least, over 109 port_register pins, limit 270.0 ps
+
+The root balance now takes, for each buffer, the ``BUFx4`` flavour that leaves the smaller
+gap, as commit 1fb94f9 had done before it was reverted with the two-level subtree. A step
+then gives the roots and branches of each clock's port-register subtrees the flavour (SL, L
+or R) that leaves the larger of two margins, to sign-off's port skew and to 270 ps.
+
+Its first form judged the tree step's own estimate, which puts clock wires on M5, and chose
+R roots and R branches for ``clk``. Run 38's tree-step database, read with each of the nine
+choices, showed why. On that estimate the ``clk`` port registers stood 33.5 to 36.7 ps
+earlier than routing later put them, and the mean 3.2 ps later. R and R would have put the
+latest port register about 3 ps over 270 ps once routed, so that run was stopped in
+detailed routing. The step now counts the port registers 35 ps later and the mean 3 ps
+earlier than the estimate, and takes 5% of each clock's period as its port skew limit::
+
+    post_cts: clk port subtrees with SL roots and SL branches would leave 2.0 ps inside the port skew and 18.3 ps inside 270 ps
+    post_cts: clk port subtrees with L roots and L branches would leave 9.2 ps inside the port skew and 10.0 ps inside 270 ps
+    post_cts: clk port subtrees with R roots and R branches would leave 22.7 ps inside the port skew and -5.0 ps inside 270 ps
+    post_cts: clk port subtrees with L roots and L branches, 9.2 ps inside the port skew and 10.0 ps inside 270 ps
+
+Run 39 took the same placement through the changed tree step. ``axi_clk`` ended its balance
+at 297.2 ps against 290.8 ps, with no buffer at the root of ``clk``, and its subtrees kept SL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, sign-off and project check
+     - run 38
+     - run 39
+   * - ``clk`` port skew against 44.4 ps
+     - 46.5 ps
+     - 37.3 ps
+   * - ``clk`` mean arrival
+     - 300.8 ps
+     - 290.5 ps
+   * - ``clk`` port registers against 270 ps
+     - 254.3 to 264.1 ps
+     - 253.2 to 264.1 ps
+   * - ``axi_clk`` port registers against 270 ps
+     - 265.8 to 269.5 ps
+     - 260.4 to 264.2 ps
+   * - setup at SS, hold at FF
+     - +52.1 ps, +9.3 ps
+     - +25.4 ps, +8.2 ps
+
+Routing left the ``clk`` port skew 7.1 ps inside its limit, 2.1 ps less than the step
+predicted, and the latest port register 5.9 ps under 270 ps, 4.1 ps less. The offsets come
+from one run, so both margins must be read again after any change to either tree. Setup at
+SS fell from +52.1 to +25.4 ps, on a path inside the trigger from the transcoder's block
+register to a step-match register, which is not a port path. Its clock arrivals were not
+read, so why it fell is not settled.

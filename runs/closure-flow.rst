@@ -238,3 +238,102 @@ had moved them by 11.0 and 15.8 ps. Hold in ``shift`` at FF fell from +10.5 to +
 flat timing, from ``axi_bready`` to the slave's ``aw_held`` register. The ``axi_clk`` root
 now stands at the centre of its branches, but the path's clock arrivals were not read, so
 the cause is not settled. No whole ``make signoff`` of commit 8ba9838 or later has run.
+
+Layout and sign-off of release 1.1, runs 37 to 39
+--------------------------------------------------
+
+Release 1.1 changes three units of the always-on top (``trigger``, ``capture_buf`` and
+``source_select``) and none of the partition. The sequence length now passes the register
+that the step matches pass, capture's run and stop bits pass one register so that they meet
+a beat with the ``TRIGGER_ARM`` of the same ``CONTROL`` value, a capture start clears its
+state ahead of the beat written in its own cycle, and a switch to corrected stops waiting
+for its first codeword eight cycles after that codeword would have left the decoder. The bench run ``reconfigure`` fails on release 1.0's RTL with 77 errors, 57 in
+its first phase, 11 in its second and 9 in its third, and passes on release 1.1's.
+
+The layout was built in steps on a clean clone under the project's folder, at 8 threads.
+``make partition-layout`` ran at commit 5248b39, whose partition inputs equal release 1.1's
+(run 37). Its tree step repeated with release 1.1's ``flow/post_cts.tcl`` gives the same
+database checksum, ``ebdaa3e4f56d2c2b2777``, since the file's new steps act only on
+``axi_clk`` and on port-register subtrees, which the partition has not. Its ECO gate gave run
+35's figures::
+
+    eco check: setup 61.6 ps, hold 9.7 ps, slew violations 0, load violations 0
+
+The top was synthesized and placed at commit be1d636, which carries release 1.1's RTL, and
+built to GDS as run 38. Run 38 failed sign-off's ``clocks`` and ``record``, as
+``runs/clock-trees.rst`` gives, and every other check passed. Run 39 took run 38's
+placement through the changed tree step at commit 7826592. On run 39,
+``signoff run --only slack,clocks,record --record`` passed both checks and wrote the top's
+slack figures (commit 8f465ed).
+
+The sign-off steps of ``make signoff`` then ran on run 39 at commit 8f465ed. The partition's
+sign-off passed, and the top's failed ``electrical`` alone, on one net at the fast corner::
+
+    fail slew/dec_on/FF: 24 pins over; worst u_lane_front/_09045_/A2 0.3272 ns (at most 0.32), u_lane_front/_09152_/A2 0.3271 ns (at most 0.32)
+
+All 24 pins hang on one net of 168 loads in the lane front, which a ``BUFx24_L`` from
+placement drives. Run 38's routing had kept it under the limit. Its SLVT flavour took the
+slew only to 325.5 ps, since the wire sets it (commit bc9a4e0, taken out in b03969a). The
+top's layout now ends with its ECO stage, as the partition's does, and installs the result
+(commit bff0b89). The stage split the net's loads into 8 groups, each with a buffer at its
+centre, and routed the level again on its kept guides. That result is run 40::
+
+    eco: before setup 25.4 ps, hold 8.2 ps, slew violations 24
+    eco: u_lane_front/net2323, 168 loads at up to 327.2 ps, split into 8 groups
+    eco check: setup 23.7 ps, hold 6.8 ps, slew violations 0, load violations 0
+
+The sign-off steps then ran again on run 40, started at commit bff0b89 with the partition's
+sign-off of the step before kept, since nothing that it reads had changed. The netlist checks
+had started beside the two sign-offs, whose folders hold the final netlists that they read,
+and failed on a missing netlist both times. They ran again by hand once the top's sign-off
+had ended, and ``make signoff`` now orders them after it (commit 05aaeb9). Every step
+passed::
+
+    SIGNOFF PASS rs_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trig_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` passed on both levels, each into a folder of its own, the partition
+on run 37 and the top on run 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the top
+     - run 36, release 1.0
+     - run 40, release 1.1
+   * - setup SS, hold FF, sign-off (ps)
+     - +79.2, +9.6
+     - +23.7, +6.8
+   * - hold in ``shift`` at FF, flat (ps)
+     - +4.1
+     - +1.7
+   * - ``clk`` port skew against 44.4 ps
+     - 40.4 ps
+     - 38.4 ps
+   * - ``clk`` and ``axi_clk`` port registers at SS, project check (ps)
+     - 238.2 to 257.0, 241.8 to 248.1
+     - 252.5 to 263.2, 260.0 to 264.0
+   * - ``VDD_AON`` and ``VSS`` top shares
+     - 1.757%, 1.844%
+     - 1.754%, 1.845%
+   * - clock slew, worst slew at SS (ps)
+     - 35.3, 283.7
+     - 28.8, 275.2
+   * - SLVT share, top
+     - 18.4%
+     - 19.8%
+   * - power at the workload
+     - 106.5 mW
+     - 106.5 mW
+
+Every project check passed: flat timing in every mode and corner, the SLVT share,
+utilization, the clock check, the IR check per rail and the flat decoder drop, the scan
+shift, four-state reset, decoder-off and final-netlist simulations, and the hand-off views
+and their check (622 port slacks within 5.8 ps at SS and 6.8 ps at FF of flat timing). Each
+refused its failing cases.
+
+No whole ``make signoff`` of release 1.1 from a clean checkout has run. The layout was built
+in the steps above, at commits whose layout inputs equal release 1.1's, and the sign-off
+steps ran with the layout targets marked as made. Setup at SS fell from +52.1 ps on run 38
+to +25.4 ps on run 39 on a path inside the trigger, and hold in ``shift`` at FF fell to
++1.7 ps, and neither path's clock arrivals were read.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 36 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 40 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -472,6 +472,50 @@ the extracted layout (setup at SS, hold at FF).
      - not run
      - not read
      - clock-trees
+   * - 37
+     - 5248b39
+     - rs_decoder
+     - GDS, sign-off in ``make signoff`` at 8f465ed
+     - 57.6
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 6,829
+     - closure-flow
+   * - 38
+     - be1d636
+     - trig_slice
+     - GDS on release 1.1's RTL
+     - 52.1
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 3,970
+     - clock-trees
+   * - 39
+     - 7826592
+     - trig_slice
+     - GDS from run 38's placement
+     - 25.4
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - not read
+     - clock-trees
+   * - 40
+     - bff0b89
+     - trig_slice
+     - ECO stage on run 39, sign-off in ``make signoff`` at bff0b89
+     - 23.7
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3,974
+     - closure-flow
 
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
@@ -542,3 +586,9 @@ Run 36 failed only ``record``, on setup slack that had grown by 18.1 ps, and pas
 figure was recorded. Every project check passed. Trials 36a and 36d, and five others kept
 only in ``runs/clock-trees.rst``, took run 32's placement through the tree step and global
 route to place the port-register roots.
+
+Run 37 is the partition of release 1.1, built at commit 5248b39, whose partition inputs
+equal release 1.1's, and it repeated run 35. Run 38 laid out the top of release 1.1 with
+release 1.0's tree step and failed sign-off's port skew and ``record``. Run 39 took its
+placement through the tree step of commit 7826592 and failed only the slew limit at FF on
+one net. Run 40 is the top's ECO stage on run 39, installed as the top's final database.

@@ -8,102 +8,112 @@ beats are kept in a capture buffer that is read over AXI4-Lite. The decoder is a
 partition (`rs_decoder`) on its own rail, which the board switches off when the scope
 triggers on raw data. The top (`trig_slice`) is the hand-off block.
 
-![trig_slice run 36 routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
+![trig_slice run 40 routed, rs_decoder to the east under its M9 straps](doc/images/trig_slice_routed.png)
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every project script passes. The specification asks
-for both from one `make signoff`. In the one that ran, the top's `record` failed on a
-figure that had improved, and the top's SIGNOFF PASS comes from `signoff run` on the same
-build once the figure was recorded.
+Both levels give SIGNOFF PASS, and every project script passes. The figures below come from
+runs 37 (`rs_decoder`) and 40 (`trig_slice`) and from the sign-off steps of `make signoff`,
+started at commit bff0b89, with the layouts built in steps before them
+(`runs/closure-flow.rst`). No whole `make signoff` of release 1.1 from a clean checkout has
+run.
 
-Runs 35 (`rs_decoder`) and 36 (`trig_slice`) are one whole `make signoff` of commit 98fad3f
-on a clean clone. The clone started at commit 0eed125 and was brought to 98fad3f before the
-top's tree step, the only step that reads the one file changed between them
-(`runs/closure-flow.rst`).
+- `rs_decoder`, run 37: SIGNOFF PASS with 29 checks, and again with `--release`. The
+  partition is unchanged since release 1.0, and its figures equal run 35's.
+- `trig_slice`, run 40, the top's ECO stage on run 39: SIGNOFF PASS with 30 checks, and
+  again with `--release`.
+- Every project script passes on runs 37 and 40, and each refused its failing cases.
 
-- `rs_decoder`, run 35: SIGNOFF PASS with 29 checks, and again with `--release`. Its
-  figures equal runs 31 and 33.
-- `trig_slice`, run 36: 29 checks passed in the run, and `record` failed on setup slack,
-  which had improved by 18.1 ps against 17.8 ps allowed. The slack figures were recorded
-  (commit 8ba9838), and `signoff run` on the same build then gave SIGNOFF PASS with 30
-  checks, and again with `--release`.
-- Every project script passes on runs 35 and 36, and each refused its failing cases.
+## Releases
 
-## Release 1.0
+Each release is named by its commit. No release is tagged.
 
-The tag `v1.0` marks the commit that carries this README. It holds the RTL, the bench, the
-flow of both levels and the hand-off target, which `make layout` and `make handoff` rebuild
-from a clean checkout. It rests on runs 35 and 36, whose commit 98fad3f differs from it only
-in the recorded sign-off figures (`runs/signoff.csv`) and the documents. A whole
-`make signoff` of the tagged commit itself has not run. The hand-off views of run 36 are
+| release | commit | content |
+|---|---|---|
+| 1.0 | 5248b39 | the first hand-off, on runs 35 and 36 |
+| 1.1 | 05aaeb9 | three RTL faults of the top mended, each with a bench test, the top laid out again (runs 39 and 40), the tree step's port-register flavours, a finer `axi_clk` root balance, the top's ECO stage in its layout, and the points that "Interface of trig_slice" left open |
+
+Release 1.1 mends these faults of the always-on top. A `SEQUENCE` written while armed
+could raise a strobe that neither the old nor the new value raises, since the length met a
+beat one register ahead of the step matches. A block beat written in the cycle that starts
+capture set neither the wrapped bit nor the trigger entry. A BIST start while a switch to
+corrected waited for its first codeword left the next deskew run without block strobes. The
+bench run `reconfigure` shows each on release 1.0's RTL and passes on release 1.1's. The
+partition is not changed.
+
+Release 1.1's layout and sign-off steps ran at commits bff0b89 to 05aaeb9, which differ only
+in the pictures target and in the order of the netlist checks within `make signoff`. The
+commit that carries this README adds to release 1.1 only the run records, the pictures, the
+cell counts and the integration notes of runs 37 and 40. The hand-off views are
 listed in `doc/integration.rst`, and what stays open is under "Open items".
 
 ## Closed
 
-- Both levels pass sign-off, and every project script passes (runs 35 and 36).
-- The `VDD_AON` drop at the top (1.917% on run 32, 1.757% now), since the SRAM leaf buffers
-  stand on their supply straps.
-- The insertion delay at the top's port registers, which now meets both the project's
-  270 ps and sign-off's port skew.
-- The top's `record`, with the exception that `dec_off` added and run 36's slack figures.
-- The reset during an AXI write (finding V1), the fixed outlines, the `dec_off` clamp hold,
-  the restated clock readings, the caught and proved mutants, and the test command's time,
-  as `runs/closure-flow.rst` gives.
-- The hand-off views and their check, and the integration notes from run 36.
+- Both levels pass sign-off, and every project script passes (runs 37 and 40).
+- The three faults of release 1.0 at the top, each with a test that fails on release 1.0.
+- The points that "Interface of trig_slice" left open: write timing, byte strobes, counter
+  and BIST fields, the capture start, BIST against traffic, the lane burst bound and the
+  latency at the ports.
+- The `axi_clk` root balance no longer overshoots the window, and the port registers of
+  each clock are placed between sign-off's port skew and the project's 270 ps by the
+  flavour of their subtrees (`runs/clock-trees.rst`).
+- The earlier items of release 1.0 (the `VDD_AON` drop, the insertion at the port registers,
+  the reset during an AXI write, the fixed outlines, the `dec_off` clamp hold and the caught
+  and proved mutants), as `runs/closure-flow.rst` gives.
 
 ## Targets
 
-Figures come from runs 35 and 36 (commit 98fad3f). Flat timing and the project's layout
-checks ran inside that `make signoff`.
+Figures come from runs 37 and 40. Flat timing and the project's layout checks ran in the
+sign-off steps of `make signoff`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +57.6 ps partition, +79.2 ps top, +79.2 ps flat through both | sign-off `slack`, `flow/checks/flat_timing.tcl` |
-| hold at FF, TT and SS, every mode | slack >= 0 | +9.6 ps partition, +9.6 ps top, +4.1 ps flat in `shift` and +9.6 ps in the other modes | the same |
-| static IR drop at 1.25 times peak power | 3% per rail, shared as 1.9% top and 0.5% partition at the peak workload | partition 0.35% VDD_DEC and 0.38% VSS; top 1.76% VDD_AON, 1.84% VSS and 1.38% VDD_DEC; at most 2.31% on any path at 1.25 times peak | sign-off `ir`, `flow/checks/ir_per_rail.tcl`, `flow/checks/ir_decoder_flat.tcl` |
+| size as placed | about 52,000 cells with 8 comparators planned, 4 to 12 comparators accepted | 70,492 standard cells at placement, 46,063 partition and 24,429 top, ties counted and taps left out, with `N_CMP` = 4, four comparators | placed databases of both levels |
+| setup at SS, 0.63 V, 100 C with 5% OCV, every mode | slack >= 0 | +57.6 ps partition, +23.7 ps top, +23.7 ps flat through both | sign-off `slack`, `flow/checks/flat_timing.tcl` |
+| hold at FF, TT and SS, every mode | slack >= 0 | +9.6 ps partition, +6.8 ps top, +1.7 ps flat in `shift` and +6.8 ps in the other modes | the same |
+| static IR drop at 1.25 times peak power | 3% per rail, shared as 1.9% top and 0.5% partition at the peak workload | partition 0.35% VDD_DEC and 0.38% VSS; top 1.75% VDD_AON, 1.85% VSS and 1.38% VDD_DEC; at most 2.31% on any path at 1.25 times peak | sign-off `ir`, `flow/checks/ir_per_rail.tcl`, `flow/checks/ir_decoder_flat.tcl` |
 | solver | 30 iterations within 55 cycles | 32 cycles with load and unload | `tests/solver` |
 | latency, last deskewed beat to the strobe for the last block | constant, at most 125 cycles | 100 cycles in every bench run | bench |
 | mean cycles between codewords at full input rate | at most 55 | 55.00 | bench run `workload` |
-| SLVT share | at most 35% of cells | 18.4% top, 27.8% partition, 24.3% together | `flow/checks/slvt_share.tcl` |
+| SLVT share | at most 35% of cells | 19.8% top, 27.8% partition, 24.8% together | `flow/checks/slvt_share.tcl` |
 | final-netlist simulations | pass | pass: decoder off with its outputs unknown, reset and release against the model, BIST on all ten macros | `make netlist-checks` |
-| die area at freeze | at most 27,165 um2 top and 14,537 um2 partition | 371.25 by 73.17 um (27,164 um2) and 208.008 by 69.882 um (14,536 um2) | sign-off `goals` |
-| insertion delay at the top's port registers, a project figure (specification, section "Clocks") | 270 ps at every corner | `clk` 238.2 to 257.0 ps and `axi_clk` 241.8 to 248.1 ps at SS, at most 170.6 ps at FF | `flow/checks/clocks.tcl` |
-| port skew against the mean arrival of each clock's registers | 44.4 ps | 40.4 ps at SS (`clk` mean 278.7 ps) | sign-off `clocks` |
+| die area, a goal set at freeze | at most 27,165 um2 top and 14,537 um2 partition | 371.25 by 73.17 um (27,164 um2) and 208.008 by 69.882 um (14,536 um2) | sign-off `goals` |
+| insertion delay at the top's port registers, a project figure (specification, section "Clocks") | 270 ps at every corner | `clk` 252.5 to 263.2 ps and `axi_clk` 260.0 to 264.0 ps at SS, at most 171.1 ps at FF | `flow/checks/clocks.tcl` |
+| port skew against the mean arrival of each clock's registers | 5% of the clock's period, 44.4 ps for `clk` | 38.4 ps at SS (`clk` mean 290.8 ps) | sign-off `clocks` |
 
 Flat timing reads both final netlists with their parasitics. TNS is 0 in every mode and
 corner.
 
 | mode | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|
-| dec_on | 79.2 | 29.1 | 253.1 | 9.6 |
-| dec_off | 79.2 | 29.1 | 253.1 | 9.6 |
-| capture | 79.2 | 29.1 | 253.1 | 9.6 |
-| shift | 5,255.0 | 27.0 | 5,568.2 | 4.1 |
+| dec_on | 23.7 | 22.5 | 205.4 | 6.8 |
+| dec_off | 23.7 | 22.5 | 250.0 | 6.8 |
+| capture | 23.7 | 22.5 | 205.4 | 6.8 |
+| shift | 5,272.8 | 21.5 | 5,593.9 | 1.7 |
 
 ## Sign-off
 
-| check | rs_decoder, run 35 | trig_slice, run 36 |
+| check | rs_decoder, run 37 | trig_slice, run 40 |
 |---|---|---|
-| `signoff run` | SIGNOFF PASS, 29 checks, also with `--release` | 29 passed, `record` failed on setup slack; SIGNOFF PASS with 30 checks after recording, also with `--release` |
-| worst slew at SS, and clock slew | 275.5 ps, 28.7 ps | 283.7 ps, 35.3 ps |
+| `signoff run` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` |
+| worst slew at SS, and clock slew | 275.5 ps, 28.7 ps | 275.2 ps, 28.8 ps |
 | power at the workload | 42.7 mW | 106.5 mW with the partition |
 | scan shift through every chain, decoder on and off | pass, 4 chains | pass, 8 chains |
 | four-state reset check, decoder-off simulation | pass | pass, all 150 clamp outputs known |
 | flat timing, SLVT share, utilization | pass | pass |
 | IR per rail (`flow/checks/ir_per_rail.tcl`) | pass | pass |
 | clock check (`flow/checks/clocks.tcl`) | reported only | pass |
-| hand-off views and their check | | pass, 622 port slacks within 5.6 ps at SS and 6.3 ps at FF of flat timing |
+| hand-off views and their check | | pass, 622 port slacks within 5.8 ps at SS and 6.8 ps at FF of flat timing |
 
-The bench and mutants were judged by sign-off in runs 35 and 36, eleven runs at the top, the
-same runs through the top for the partition, and a bench of `rs_decoder` alone on its own
-ports.
+The bench and mutants were judged by sign-off in runs 37 and 40. The top's bench has twelve
+runs, the partition's eleven of them through the top, and `rs_decoder` has a bench of its
+own on its own ports.
 
 | function | rs_decoder | trig_slice |
 |---|---|---|
 | coverage, lines and branches | 98.9%, 97.4% | 99.3%, 98.4% |
-| mutants caught, whole draw and control draw | 93.3%, 95% | 90%, 90% |
-| survivors | 5, 9, 95 | 2, 11, 16, 90, 107 |
+| mutants caught, whole draw and control draw | 93.3%, 95% | 90%, 85% |
+| survivors | 5, 9, 95 | 2, 11, 16, 90, 104, 108 |
 
 Each project check has a failing case that ran and was refused (`make netlist-checks-bad`,
 `make layout-checks-bad`, `make handoff-check-bad`, and the floorplan check's in the test
@@ -113,28 +123,39 @@ command).
 
 Listed in `signoff/pending`:
 
-- `mutant_proofs`. The top's mutants 19 and 98 are caught by the `drain` and `wrap` runs,
-  and the partition's 8, 94 and 109 by the bench of `rs_decoder` alone. The top's 16 and the
-  partition's 9 and 95 are proved to change no port of their level (`make mutant-proofs`).
-  The proofs of the top's 2, 11, 90 and 107 and of the partition's 5 are undecided after
-  1,800 s and count as failed. The top's 2 and 90 part only at the model of a deskew SRAM,
-  which cannot carry a different write, and 11 and 107 change what a deskew FIFO holds
-  after a BIST start during a codeword, which the specification leaves open.
+- `mutant_proofs`. The top's 16 and 104 and the partition's 9 and 95 are proved to change no
+  port of their level (`make mutant-proofs`). The proofs of the top's 2, 11, 90 and 108 and
+  of the partition's 5 are undecided after 1,800 s and count as failed. The top's 2 and 90
+  part only at the model of a deskew SRAM, which cannot carry a different write, and 11 and
+  108 change what a deskew FIFO holds after a BIST start during a codeword, which the
+  specification leaves open.
 
 Margins that are thin:
 
-- The earliest `clk` port register leads the clock's mean by 40.4 ps against sign-off's
-  44.4 ps, and the latest lies 13 ps under the project's 270 ps. A change to either tree
-  must be read against both (`runs/clock-trees.rst`).
-- VSS at the top reads 1.84% against its 1.9% share, at the lane 3 deskew SRAM.
-- Hold in `shift` at FF is +4.1 ps in flat timing at `axi_bready`.
+- The earliest `clk` port register leads the clock's mean by 38.4 ps against sign-off's
+  44.4 ps, and the latest lies 6.8 ps under the project's 270 ps, as do the `axi_clk` port
+  registers at 264.0 ps. A change to either tree must be read against both
+  (`runs/clock-trees.rst`).
+- VSS at the top reads 1.85% against its 1.9% share, at the lane 3 deskew SRAM.
+- Hold in `shift` at FF is +1.7 ps in flat timing, from `axi_bready` to the slave's
+  `aw_held` register. Its clock arrivals were not read.
+- Setup at SS is +23.7 ps, inside the trigger from the transcoder's block register to a
+  step-match register. It was +52.1 ps on run 38, and why it fell is not settled.
 
 Weaknesses seen and not yet answered:
 
-- The ECO stage routes the whole level again, and the top's stage has not run with the
-  load split (`runs/eco-route.rst`).
-- The `axi_clk` root balance adds a `BUFx4` of about 24 ps at a time against a 10 ps
-  window, so it can overshoot and then delay `clk`.
+- The tree step judges the port-register flavours with a fixed offset between its estimate
+  and routing, measured on run 38 alone. Run 39 came 2.1 ps short of the predicted port
+  skew margin and 4.1 ps short of the predicted margin to 270 ps.
+- The sequencer keeps its step across a `SEQUENCE` write, so a sequence part-way through
+  under the old steps can complete under the new ones. The specification says nothing of
+  it, and no test covers it.
+- When a switch to corrected loses its first codeword, the next corrected codeword of any
+  number is taken. A stream in which only that codeword is lost while the codewords after it
+  leave the decoder whole cannot be driven by BIST or a lane restart, so that case has no
+  test.
+- The ECO stage routes the whole level again from its kept guides, so each use of it is a
+  new detailed route (`runs/eco-route.rst`).
 - Since the AXI fix, `axi_aresetn` gates the slave's write directly, so it reaches every
   configuration register's enable through logic. It is the one input port that does not
   end on a register.
@@ -165,11 +186,9 @@ KLayout, Python 3.11, tclsh, GNU Make 4.4, and ImageMagick for `make pictures`.
 | `make mutant-proofs` | equivalence proofs at the level's ports for the mutants that no bench run reaches, and the failing case of the script |
 | `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, and `make rs_decoder-eco-install` to make the partition's result its final database |
 
-The test command took 23.9 minutes on a clean clone of commit 2c7ce8b, on eight threads of
-a machine shared with other runs, and 23.2 minutes on a clean clone of commit 1c069c2 with
-the longer bench. The whole `make signoff` of commit 1fb94f9 took 285 minutes on a clean
-clone: 120 minutes to the partition's views, 112 minutes for the top's layout beside the
-partition's sign-off, then the top's sign-off and the project's checks. That of commit
-98fad3f took 246 minutes. Build products go to `build/`. The documents are `doc/specification.rst`,
-`doc/interface.rst`, `doc/integration.rst` and `doc/design_review.rst`, and the run records
-are in `runs/`.
+The test command took 13.4 minutes on a clean clone of commit 98d56dc with an empty home
+folder, on eight threads. On this machine the partition took 68 minutes to its views, the
+top 56 minutes from its floorplan to GDS and its ECO stage 58 minutes, and the top's
+sign-off 35 minutes beside other runs. Build products go to `build/`. The documents
+are `doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst` and
+`doc/design_review.rst`, and the run records are in `runs/`.
