@@ -178,13 +178,13 @@ KLayout, Python 3.11, tclsh, GNU Make 4.4, and ImageMagick for `make pictures`.
 |---|---|
 | `make ci` | the test command, on eight threads: the bench with its mutants and coverage under `signoff` at both levels, `rs_decoder` to global placement with its scan chains, `signoff --early` on both levels, the floorplan check and its failing case, the model tests, and the four-state RTL checks and their failing cases |
 | `make test` | the checks that need no layout: the model tests, the solver, decoder and unit benches, the bench with its mutants and coverage at both levels, and the four-state RTL checks |
-| `make layout` | both levels to GDS: the partition, its ECO and its views, then the top and the bump table |
+| `make layout` | both levels to GDS: the partition, its ECO and its views, then the top, its ECO and the bump table |
 | `make signoff` | `make layout`, a whole `signoff run` of each level, the netlist and layout checks, and the hand-off views and their check, each check with its failing case |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, UPF and bump table |
 | `make netlist-checks`, `make layout-checks`, `make handoff-check` | the project's checks after `make layout`, and with `-bad` their failing cases |
 | `make trig_slice-function`, `make rs_decoder-function` | one level's bench with its mutants and coverage under `signoff`, on `BENCH_CORES` threads |
 | `make mutant-proofs` | equivalence proofs at the level's ports for the mutants that no bench run reaches, and the failing case of the script |
-| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, and `make rs_decoder-eco-install` to make the partition's result its final database |
+| `make rs_decoder-eco`, `make trig_slice-eco` | the ECO stage on a level's routed database, and `make rs_decoder-eco-install` or `make trig_slice-eco-install` to make its result the level's final database |
 
 The test command took 13.4 minutes on a clean clone of commit 98d56dc with an empty home
 folder, on eight threads. On this machine the partition took 68 minutes to its views, the
