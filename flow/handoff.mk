@@ -1,7 +1,7 @@
 # hand-off views of trig_slice, with rs_decoder merged, from the final databases of
 # both levels
 HANDOFF ?= $(FLOW_ROOT)/build/handoff
-HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_WORK = $(HANDOFF)/inputs
 HANDOFF_MODES = dec_on dec_off shift capture
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SCRIPTS = $(FLOW_ROOT)/flow/handoff

@@ -477,7 +477,7 @@ if {"gds" in [dict get $options parts]} {
 if {"upf" in [dict get $options parts]} {
   set saved [set_environment [list UPF [readable [dict get $options upf]] NETLIST [readable $handoff/trig_slice.v] \
     LEF [readable [dict get $options lef]] PARTITION_LEF [readable build/flow/rs_decoder/views/rs_decoder.lef] \
-    PLATFORM_DIR $::platform LIBS_FILE [readable $handoff/work/libs_slow.txt] OUT $::scratch/read_back.upf]]
+    PLATFORM_DIR $::platform LIBS_FILE [readable $handoff/inputs/libs_slow.txt] OUT $::scratch/read_back.upf]]
   set status [catch {exec timeout $::time_limit openroad -exit -no_init -threads 1 $::root/flow/handoff/upf.tcl 2>@1} output]
   restore_environment $saved
   set lines [split $output \n]
