@@ -43,8 +43,9 @@ partition is not changed.
 
 Release 1.1's layout and sign-off steps ran at commits bff0b89 to 05aaeb9, which differ only
 in the pictures target and in the order of the netlist checks within `make signoff`. The
-commit that carries this README adds to release 1.1 only the run records, the pictures, the
-cell counts and the integration notes of runs 37 and 40. The hand-off views are
+commits after it add the run records, the pictures, the cell counts and the integration
+notes of runs 37 and 40, and rename the hand-off target's folder of inputs, after which
+`make handoff-check` and `make handoff-check-bad` passed again on run 40. The hand-off views are
 listed in `doc/integration.rst`, and what stays open is under "Open items".
 
 ## Closed
