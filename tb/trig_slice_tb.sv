@@ -3695,9 +3695,10 @@ module trig_slice_tb;
 
   // configuration written while armed: SEQUENCE between one step on a comparator that matches
   // every block and two steps on one that matches none, then CONTROL from 0x0 to 0x7 at spread
-  // offsets to the block beats. Either value must judge each beat whole, so every strobe names
-  // position 0, none comes while the two steps are in force, and the first entry that a capture
-  // writes is its trigger entry.
+  // offsets to the block beats, then SEQUENCE rewritten while the sequencer waits at a later
+  // step. Either value must judge each beat whole, so every strobe names position 0, none comes
+  // while only values that end on the comparator that matches none are in force, and the first
+  // entry that a capture writes is its trigger entry.
 
   // A SEQUENCE write reaches the strobe through the step select, the match register and the
   // strobe register, two cycles after its response. The phase allows it 8 cycles.
@@ -3719,7 +3720,7 @@ module trig_slice_tb;
                        trig_stamp, trig_block));
       // the write back to one step may act from its acceptance on
       if (sequence_quiet && cycle >= sequence_quiet_from && !(sequence_restoring && write_accepted))
-        fail($sformatf("block strobe for codeword %0d block %0d while the two steps on a comparator that matches no block are in force since cycle %0d",
+        fail($sformatf("block strobe for codeword %0d block %0d while only SEQUENCE values that end on a comparator that matches no block are in force since cycle %0d",
                        trig_stamp, trig_block, sequence_quiet_from));
     end
   end
@@ -3805,9 +3806,33 @@ module trig_slice_tb;
         fail($sformatf("capture started at entry %0d (trigger bit %b) after CONTROL 0x7 at position %0d, trigger entry %0d",
                        start_entry, value[135], position, stop_pointer[23:16]));
     end
+
+    // SEQUENCE changed while the sequencer waits at a later step
+    for (int i = 0; i < 5; i++) begin
+      sequence_restart_case(3, 0, 0, 1, 1, 1, 0);
+      sequence_restart_case(2, 0, 1, 0, 2, 1, 0);
+    end
+    write_sequence(1, 0, 0, 0, 0);
     write_control(1'b1, 1'b0, 1'b0);
     stop_traffic(600);
     check_counters();
+  endtask
+
+  // A sequence that waits at a step on comparator 1, which matches no block, is rewritten while
+  // armed to one that again ends on comparator 1. Neither value can complete, so no strobe may
+  // follow, whichever step the old value left.
+  task automatic sequence_restart_case(int old_length, int old_0, int old_1, int old_2, int new_length, int new_0,
+                                       int new_1);
+    write_control(1'b0, 1'b0, 1'b0);
+    write_sequence(old_length, old_0, old_1, old_2, 0);
+    wait_cycles(8);
+    sequence_quiet_from = cycle;
+    sequence_quiet = 1'b1;
+    write_control(1'b1, 1'b0, 1'b0);
+    wait_cycles($urandom_range(150, 400));
+    write_sequence(new_length, new_0, new_1, 0, 0);
+    wait_cycles(300);
+    sequence_quiet = 1'b0;
   endtask
 
   // A phase of a run starts as a fresh run does. The traffic stops, the end-of-run checks judge

@@ -4,6 +4,7 @@ module sequencer (
 
   input  logic        arm,
   input  logic [1:0]  last_step,
+  input  logic        restart,
 
   input  logic        valid,
   input  logic [3:0]  step_match_0,
@@ -19,6 +20,7 @@ module sequencer (
 );
 
   logic [1:0] step;
+  logic [1:0] current;
   logic [1:0] step_next;
   logic       hit_0;
   logic       hit_1;
@@ -30,15 +32,18 @@ module sequencer (
   logic       advance_1;
   logic       complete;
 
+  // a beat that meets a changed SEQUENCE value starts from step 0
+  assign current = restart ? 2'd0 : step;
+
   // position 0 from the current step
-  assign step_next = step + 2'd1;
-  assign final_step = step >= last_step;
+  assign step_next = current + 2'd1;
+  assign final_step = current >= last_step;
   assign final_next = step_next >= last_step;
-  assign hit_0 = valid & step_match_0[step];
+  assign hit_0 = valid & step_match_0[current];
   assign complete_0 = hit_0 & final_step;
 
   // position 1 from each step that position 0 can leave, chosen once position 0 is known
-  assign hold_1 = valid & step_match_1[step];
+  assign hold_1 = valid & step_match_1[current];
   assign advance_1 = valid & step_match_1[step_next];
 
   always_comb begin
@@ -65,9 +70,11 @@ module sequencer (
     else if (complete_0)
       step <= {1'b0, hit_1};
     else if (hit_0 && hit_1)
-      step <= step + 2'd2;
+      step <= current + 2'd2;
     else if (hit_0 || hit_1)
       step <= step_next;
+    else
+      step <= current;
   end
 
   // strobe register; a beat that completes twice reports position 0

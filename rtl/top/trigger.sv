@@ -47,6 +47,9 @@ module trigger #(
   logic [3:0]       step_match_0;
   logic [3:0]       step_match_1;
   logic [1:0]       beat_last_step;
+  logic [17:0]      sequence_value;
+  logic [17:0]      sequence_judged;
+  logic             beat_restart;
   logic             beat_valid;
   logic [6:0]       beat_index;
   logic [15:0]      beat_codeword;
@@ -77,14 +80,28 @@ module trigger #(
     end
   end
 
-  // one register between the block matches and the sequencer
-  // The sequence length passes the same register as the step matches, so that a beat
-  // meets both fields of one SEQUENCE value.
+  // SEQUENCE value of the latest block beat
+  assign sequence_value = {sequence_steps, sequence_last};
+
   always_ff @(posedge clk) begin
     if (!reset_n)
+      sequence_judged <= 18'd0;
+    else if (block_valid)
+      sequence_judged <= sequence_value;
+  end
+
+  // one register between the block matches and the sequencer
+  // The sequence length and the restart flag pass the same register as the step matches, so
+  // that a beat meets both fields of one SEQUENCE value, and a beat that meets a changed value
+  // is judged from step 0.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
-    else
+      beat_restart <= 1'b0;
+    end else begin
       beat_valid <= block_valid;
+      beat_restart <= block_valid & (sequence_value != sequence_judged);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -101,6 +118,7 @@ module trigger #(
     .reset_n      (reset_n),
     .arm          (trigger_arm),
     .last_step    (beat_last_step),
+    .restart      (beat_restart),
     .valid        (beat_valid),
     .step_match_0 (step_match_0),
     .step_match_1 (step_match_1),
