@@ -125,10 +125,12 @@ a word is arbitrary and found by the alignment-marker lock.
 
 A word is taken whenever its ``lane_valid`` bit is high. The line rate is 26.5625 Gb/s a
 lane against 36 Gb/s that the port accepts, so valid is high in about 74% of cycles, in
-any pattern. A lane's words may run at most 60 words ahead of the line rate, which the
-2,032 bits that each deskew FIFO keeps beyond the skew limit and one codeword allow
-(specification, section "Memories"). Lanes may be skewed against each other by at most 150
-words (4,800 bits, 180.7 ns at the line rate).
+any pattern. Each lane's words keep to a schedule at the line rate, which they may run
+ahead of but never fall behind. The schedules of the four lanes may be skewed against each
+other by at most 150 words (4,800 bits, 180.7 ns at the line rate), the skew limit. A lane
+may run ahead of its schedule by at most 40 words, its lead, which the deskew FIFO absorbs
+at the skew limit (specification, section "Memories"). While ``AM_SPACING`` is below 10
+the lead is smaller (section "Alignment markers").
 
 Alignment markers
 -----------------
@@ -197,29 +199,32 @@ codeword. Each lane is locked on its own:
   return the lane to hunt. A single mismatch keeps the lock.
 
 A lane also returns to hunt when ``AM_SPACING`` is written, when BIST runs and while
-``rst_n`` is low. ``AM_SPACING`` must be at least 8, so that the marker period (340 words)
-exceeds twice the skew limit. A lane locks one marker period after the first marker whose
-lock pattern it receives whole after it returned to hunt. Symbol errors in the first 16
-symbols of a marker codeword can break the pattern and delay the lock by a period.
+``rst_n`` is low. ``AM_SPACING`` must be at least 8. Deskew measures half a marker period as
+``AM_SPACING/2`` codewords, rounded down (section "Deskew and beats"), which is 170 words at
+8 and 9 and at least 212.5 words from 10 on. The skew limit and the lead together must stay
+below it, so the lead is cut to 19 words while ``AM_SPACING`` is 8 or 9, and the full lead
+holds from 10 on. A lane locks one marker period after the first marker whose lock pattern
+it receives whole after it returned to hunt. Symbol errors in the first 16 symbols of a
+marker codeword can break the pattern and delay the lock by a period.
 
 Deskew and beats
 ----------------
 
-Deskew takes lane 0 as its reference. When all four lanes are locked, it waits until lane
-0 is in the middle of a marker period (``AM_SPACING/2`` codewords after its marker), and
-every lane then starts to store at its next marker. The skew is less than half a marker
-period, so the four FIFOs start on the same codeword. That codeword is numbered 0, and the number grows by one
-per codeword, modulo 2^16. A codeword is sent on as soon as every lane holds all 136 of
-its symbols, as 55 beats in 55 consecutive cycles. Beat 0 leaves 5 cycles after the lane
-word that completes the codeword on the last lane is on ``lane_data``, or right after the
-previous codeword's last beat when that is later. Idle cycles therefore fall only between
-codewords. A beat carries ten symbols (symbols ``10b`` to ``10b+9`` in beat ``b``); the
-last beat carries symbols 540 to 543 and zeros.
+Deskew takes lane 0 as its reference. When all four lanes are locked, it waits until lane 0
+is in the middle of a marker period (``AM_SPACING/2`` codewords after its marker), and every
+lane then starts to store at its next marker. The skew and the lead together stay below half
+a marker period, so the four FIFOs start on the same codeword. That codeword is numbered 0,
+and the number grows by one per codeword, modulo 2^16. A codeword is sent on as soon as
+every lane holds all 136 of its symbols, as 55 beats in 55 consecutive cycles. Beat 0 leaves
+5 cycles after the lane word that completes the codeword on the last lane is on
+``lane_data``, or right after the previous codeword's last beat when that is later. Idle
+cycles therefore fall only between codewords. A beat carries ten symbols (symbols ``10b`` to
+``10b+9`` in beat ``b``); the last beat carries symbols 540 to 543 and zeros.
 
-When a lane loses lock, or a FIFO would overflow because the skew exceeds the limit, the
-codeword being sent is finished, no further codeword is sent, the sticky status bit
-``DESKEW_ERROR`` is set for an overflow, and deskew starts again once all lanes are locked.
-Codeword numbers restart at 0.
+When a lane loses lock, or a FIFO would overflow because the skew or the lead exceeds its
+limit, the codeword being sent is finished, no further codeword is sent, the sticky status
+bit ``DESKEW_ERROR`` is set for an overflow, and deskew starts again once all lanes are
+locked. Codeword numbers restart at 0.
 
 Decoding
 --------
@@ -321,7 +326,9 @@ plain comparator trigger. When both blocks of one block beat complete the sequen
 strobe is raised for the block at position 0 and both completions set the capture entry's
 trigger bit. The sequencer keeps its state across a switch of source. A write to
 ``SEQUENCE`` acts on whole block beats, so each beat meets either the old length and steps
-or the new ones.
+or the new ones. A write that changes ``SEQUENCE`` starts the sequence again at step 0 with
+the first block beat that meets the new value, and a write of the same value leaves the
+sequencer where it is.
 
 While ``TRIGGER_ARM`` is clear the sequencer is held at step 0 and no strobe of either kind
 is raised. A write to ``CONTROL`` acts from the ``clk`` edge that raises its ``axi_bvalid``,

@@ -339,10 +339,38 @@ Every SRAM stands behind a wrapper, and the wrappers use two macros of the kit.
 
 The two-port macro has separate read and write ports, and its read data appear one cycle
 after the read enable. A deskew FIFO stores two lane words an entry, so its 128 entries hold
-8,192 bits, 308 ns at the lane rate. Because a codeword is sent only when every lane holds
-all of it, a FIFO must hold the largest skew that "Interface of trig_slice" allows (4,800
-bits) and one codeword's share of its lane (1,360 bits). That is 6,160 bits, so 2,032 bits
-remain.
+256 words, 308 ns at the lane rate. It takes words only while it holds fewer than 252, since
+its room is compared a cycle late and a word write rewrites both halves of its entry.
+
+A codeword is sent only when every lane holds all of it, so the FIFO of the lane that leads
+by the skew limit and runs its full lead ahead of its schedule holds the most. The table
+adds up the words that it holds at its peak, at the end of the readout of the codeword that
+the last lane has just completed, each at its bound from "Interface of trig_slice". The sum
+equals the room, so the lead of 40 words is the largest that the FIFO absorbs by this
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - words in the leading lane's FIFO
+     - words
+   * - skew limit between the schedules
+     - 150
+   * - lead ahead of the lane's own schedule
+     - 40
+   * - the codeword, 42.5 words, spread over at most 44 whole words
+     - 44
+   * - words taken in the 5 cycles before beat 0
+     - 5
+   * - words taken in the 55 beats of the readout, less the 42.5 that the readout frees
+     - 13
+   * - total
+     - 252
+
+The last two rows count a burst in full, although a burst also raises the lead, so the count
+bounds the peak from above. The four words that the read side holds in its queue are not
+counted either.
 
 After an overflow, deskew waits for lane 0's middle again and takes the first middle whose
 first word (the first lane 0 word of the codeword ``AM_SPACING/2`` after a marker) is on

@@ -61,6 +61,14 @@ class Sequencer:
         self.config = config
         self.step = 0
 
+    def configure(self, config):
+        """New register values between block beats. A changed SEQUENCE starts again at step 0."""
+        changed = (config.sequence_length, config.sequence_steps) != (
+            self.config.sequence_length, self.config.sequence_steps)
+        self.config = config
+        if changed:
+            self.step = 0
+
     def block(self, block):
         """One block in order; True when it completes the sequence."""
         if not self.config.arm:

@@ -1,6 +1,6 @@
 import unittest
 
-from model.trigger import Comparator, TriggerConfig, block_hits, comparator_match, fec_event
+from model.trigger import Comparator, Sequencer, TriggerConfig, block_hits, comparator_match, fec_event
 
 TYPE_MASK = 0xFF << 2 | 0b11
 
@@ -76,6 +76,23 @@ class SequencerTest(unittest.TestCase):
         blocks = [self.start, self.terminate, self.terminate, self.idle, self.start, self.terminate]
         hits = block_hits(config, beats_of(blocks))
         self.assertEqual([hit.index for hit in hits], [1, 5])
+
+    def test_sequence_change_starts_again(self):
+        every = Comparator(0, 0)
+        none = Comparator(3, 3)
+        for old_steps, new_steps in (([0, 0, 1], [1]), ([0, 1], [1, 0])):
+            sequencer = Sequencer(config_for(old_steps, [every, none]))
+            for block in (self.idle, self.idle, self.idle):
+                self.assertFalse(sequencer.block(block))
+            sequencer.configure(config_for(new_steps, [every, none]))
+            self.assertEqual(sequencer.step, 0)
+            self.assertFalse(any(sequencer.block(self.idle) for _ in range(8)))
+
+    def test_same_sequence_keeps_the_step(self):
+        sequencer = Sequencer(config_for([0, 1], self.comparators))
+        sequencer.block(self.start)
+        sequencer.configure(config_for([0, 1], self.comparators))
+        self.assertTrue(sequencer.block(self.terminate))
 
     def test_disarmed(self):
         config = config_for([3], self.comparators, arm=False)
