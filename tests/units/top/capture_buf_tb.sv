@@ -187,7 +187,11 @@ module capture_buf_tb;
     run = 1'b0;
     @(negedge clk);
     check(stopped, "stopped holds after the run bit falls");
+    // run and stop pass one register, so the start runs one cycle after the run bit and the
+    // status clears a cycle after the start
     run = 1'b1;
+    @(negedge clk);
+    check(stopped && running, "a new run writes from its start cycle");
     @(negedge clk);
     check(!stopped && running, "a new run clears stopped");
     stop_on_trigger = 1'b0;
@@ -207,6 +211,7 @@ module capture_buf_tb;
     @(negedge clk);
     run = 1'b1;
     stop_on_trigger = 1'b0;
+    @(negedge clk);
     @(negedge clk);
     check(!wrapped && !stopped, "a new run clears wrapped");
 
