@@ -23,6 +23,7 @@ PLACEMENT = $(if $(filter 3_3_place_gp,$(PLACED)),global,legal)
 .PHONY: layout partition-layout top-layout bumps place early floorplan-check floorplan-check-bad timing views
 .PHONY: rs_decoder-synth rs_decoder-global-place rs_decoder-place rs_decoder-timing rs_decoder-early rs_decoder-views rs_decoder-check rs_decoder-clean
 .PHONY: rs_decoder-final trig_slice-final rs_decoder-eco trig_slice-eco rs_decoder-eco-check trig_slice-eco-check rs_decoder-eco-install trig_slice-eco-install
+.PHONY: trig_slice-port-swap trig_slice-port-swap-install
 .PHONY: trig_slice-synth trig_slice-place trig_slice-timing trig_slice-early trig_slice-check trig_slice-clean
 
 place: rs_decoder-global-place
@@ -103,9 +104,32 @@ rs_decoder-eco-install trig_slice-eco-install: %-eco-install:
 	  cp $$file routed_$$file && cp ../eco/$$file $$file || exit 1; \
 	done
 
-# Both levels to GDS: the partition, its ECO and its views, then the top and its ECO. Each
-# ECO holds the test controls at 0, as sign-off's functional modes do. The top's synthesis needs
-# no view of the partition, so under make -j it runs beside the partition's layout.
+# The nearest clock buffers above the top's late port registers take their SLVT flavour on
+# the installed database, written as the flow variant port, whose final report and GDS come
+# from the stock steps. Its result then becomes the top's final database, and the database
+# before it is kept as eco_*. The target leaves 3 ps under the project's 270 ps, since the
+# flow's extraction gave the same arrivals as sign-off's on run 41.
+port_results = $(FLOW_BUILD)/trig_slice/results/asap7/trig_slice/port
+trig_slice-port-swap:
+	$(call orfs,trig_slice) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(FLOW_BUILD)/trig_slice/slow_libs.txt
+	rm -rf $(port_results) $(FLOW_BUILD)/trig_slice/reports/asap7/trig_slice/port $(FLOW_BUILD)/trig_slice/logs/asap7/trig_slice/port
+	mkdir -p $(port_results) $(FLOW_BUILD)/trig_slice/reports/asap7/trig_slice/port
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS_FILE=$(FLOW_BUILD)/trig_slice/slow_libs.txt \
+	  ODB=$(call results,trig_slice)/6_final.odb SPEF=$(call results,trig_slice)/6_final.spef \
+	  SDC=$(FLOW_ROOT)/flow/trig_slice.sdc PORT_INSERTION_TARGET=267 OUT_ODB=$(port_results)/6_1_fill.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/port_swap.tcl
+	cp $(call results,trig_slice)/6_final.sdc $(port_results)/6_1_fill.sdc
+	$(call orfs,trig_slice) FLOW_VARIANT=port do-6_report do-gds
+
+trig_slice-port-swap-install:
+	cd $(call results,trig_slice) && for file in $(eco_files); do \
+	  cp $$file eco_$$file && cp ../port/$$file $$file || exit 1; \
+	done
+
+# Both levels to GDS: the partition, its ECO and its views, then the top, its ECO and its
+# port-register swap. Each ECO holds the test controls at 0, as sign-off's functional modes
+# do. The top's synthesis needs no view of the partition, so under make -j it runs beside
+# the partition's layout.
 layout: top-layout
 
 partition-layout:
@@ -118,6 +142,8 @@ top-layout: partition-layout trig_slice-synth
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-final
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-eco ECO_HOLD_TEST=1
 	$(MAKE) -C $(FLOW_ROOT) trig_slice-eco-install
+	$(MAKE) -C $(FLOW_ROOT) trig_slice-port-swap
+	$(MAKE) -C $(FLOW_ROOT) trig_slice-port-swap-install
 	$(MAKE) -C $(FLOW_ROOT) bumps
 
 # slack of each mode at the slow corner, on the placed database
