@@ -246,7 +246,7 @@ The first synthesis gave 44,300 cells for the decoder (syndromes 6,600, solver 2
 search and Forney 14,500, the rest 1,500) and about 28,000 for the always-on part with eight
 comparators, of which the register file is 7,700. Four comparators come nearest the plan, so
 ``N_CMP`` is 4. Placed with scan, ties counted and taps left out, the decoder holds 46,063
-cells and the top 24,429 (runs 37 and 39), 70,492 in all, 36% over the planned 52,000. The
+cells and the top 24,557 (runs 37 and 41), 70,620 in all, 36% over the planned 52,000. The
 difference lies mainly in the solver, whose 46 processing elements each hold two GF(2^10)
 multipliers by constant-scaled broadcasts, and in the marker search at 32 bit offsets on
 each lane. Neither is cut, so the planned size is corrected to 70,000 cells.

@@ -24,11 +24,11 @@ trig_slice,core_area_um2,26285.8
 trig_slice,die_area_um2,27164.4
 trig_slice,excepted_endpoints,8
 trig_slice,exceptions,12
-trig_slice,hold_slack_ns,0.008191
+trig_slice,hold_slack_ns,0.007944
 trig_slice,max_delays_ns,10.8889
 trig_slice,period_ns,0.888889
 trig_slice,power_mw,105.809
-trig_slice,setup_slack_ns,0.025384
+trig_slice,setup_slack_ns,0.06882
 trig_slice,synth_cells,25417
 trig_slice,timed_endpoints,38247
 trig_slice,wire_length_um,173925
