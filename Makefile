@@ -122,10 +122,11 @@ $(STEPS)/handoff-check $(STEPS)/handoff-check-bad: $(STEPS)/%: $(STEPS)/handoff 
 	$(call step,$*,$(MAKE) $*)
 
 # pictures of both routed levels for the documents, scaled from the flow's final reports
-# Each level's picture comes from its ECO, whose result is its final database.
+# Each picture comes from the stage whose result is the level's final database, the
+# partition's ECO and the top's port-register swap.
 pictures:
 	convert build/flow/rs_decoder/reports/asap7/rs_decoder/eco/final_all.webp.png -resize 1600x doc/images/rs_decoder_routed.png
-	convert build/flow/trig_slice/reports/asap7/trig_slice/eco/final_all.webp.png -resize 1600x doc/images/trig_slice_routed.png
+	convert build/flow/trig_slice/reports/asap7/trig_slice/port/final_all.webp.png -resize 1600x doc/images/trig_slice_routed.png
 
 -include flow/flow.mk
 -include flow/handoff.mk
