@@ -115,6 +115,13 @@ $(STEPS)/netlist-checks $(STEPS)/netlist-checks-bad: $(STEPS)/%: top-layout $(ST
 $(STEPS)/layout-checks $(STEPS)/layout-checks-bad: $(STEPS)/%: $(STEPS)/top-signoff
 	$(call step,$*,$(MAKE) $*)
 
+# Each check and its failing cases write to the same scratch folder in build/reports, so
+# the failing cases wait for the check. Side by side, the IR check once read the drop of its
+# own one-bump case.
+$(STEPS)/netlist-checks-bad: $(STEPS)/netlist-checks
+$(STEPS)/layout-checks-bad: $(STEPS)/layout-checks
+$(STEPS)/handoff-check-bad: $(STEPS)/handoff-check
+
 $(STEPS)/handoff: top-layout
 	$(call step,handoff,$(MAKE) handoff)
 
