@@ -28,7 +28,7 @@ elsewhere). The target fails when any view cannot be written or read back. It al
      - content and source
    * - GDS
      - ``trig_slice.gds``
-     - the top's final GDS as sign-off read it, 115.0 MB. The target holds its cell
+     - the top's final GDS as sign-off read it, 114.9 MB. The target holds its cell
        ``rs_decoder`` to the partition's final GDS (477,611 shapes, 661,698 instances) and
        to the place of ``u_dec`` in the routed top.
    * - LEF abstract
@@ -416,261 +416,261 @@ into ``trig_slice_arcs.csv``.
    * - ``axi_araddr[15:0]``
      - hold
      - ``axi_clk``
-     - 146.4 to 161.5
-     - 116.4 to 127.5
-     - 101.3 to 110.1
+     - 128.6 to 146.3
+     - 104.5 to 116.2
+     - 92.5 to 100.5
    * - ``axi_araddr[15:0]``
      - setup
      - ``axi_clk``
-     - -111.2 to -97.1
-     - -98.7 to -88.7
-     - -89.4 to -81.3
+     - -96.1 to -81.3
+     - -87.1 to -76.0
+     - -79.6 to -72.0
    * - ``axi_aresetn``
      - hold
      - ``axi_clk``
-     - 174.8
-     - 141.5
-     - 125.8
+     - 166.2
+     - 133.7
+     - 118.2
    * - ``axi_aresetn``
      - setup
      - ``axi_clk``
-     - 377.5
-     - 255.1
-     - 185.3
+     - 343.0
+     - 227.3
+     - 162.1
    * - ``axi_arready``
      - clock to output
      - ``axi_clk``
-     - 488.8
-     - 345.9
-     - 267.5
+     - 487.7
+     - 344.0
+     - 264.2
    * - ``axi_arvalid``
      - hold
      - ``axi_clk``
-     - 159.6
-     - 126.1
-     - 108.9
+     - 142.5
+     - 113.5
+     - 98.5
    * - ``axi_arvalid``
      - setup
      - ``axi_clk``
-     - -109.4
-     - -97.6
-     - -88.4
+     - -92.2
+     - -84.6
+     - -77.7
    * - ``axi_awaddr[15:0]``
      - hold
      - ``axi_clk``
-     - 156.5 to 162.4
-     - 124.6 to 128.1
-     - 107.8 to 110.5
+     - 141.0 to 147.2
+     - 113.2 to 116.9
+     - 98.3 to 100.9
    * - ``axi_awaddr[15:0]``
      - setup
      - ``axi_clk``
-     - -112.0 to -106.6
-     - -99.3 to -95.7
-     - -89.8 to -87.4
+     - -96.8 to -91.2
+     - -87.5 to -84.1
+     - -80.1 to -77.5
    * - ``axi_awready``
      - clock to output
      - ``axi_clk``
-     - 506.1
-     - 356.6
-     - 274.9
+     - 476.8
+     - 336.7
+     - 259.5
    * - ``axi_awvalid``
      - hold
      - ``axi_clk``
-     - 158.1
-     - 125.1
-     - 108.2
+     - 146.3
+     - 116.1
+     - 100.2
    * - ``axi_awvalid``
      - setup
      - ``axi_clk``
-     - -107.9
-     - -96.5
-     - -87.7
+     - -96.1
+     - -87.0
+     - -79.4
    * - ``axi_bready``
      - hold
      - ``axi_clk``
-     - 205.8
-     - 155.9
-     - 132.7
+     - 189.7
+     - 144.4
+     - 123.3
    * - ``axi_bready``
      - setup
      - ``axi_clk``
-     - -149.7
-     - -121.4
-     - -103.6
+     - -127.2
+     - -104.6
+     - -91.0
    * - ``axi_bresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 399.9
-     - 289.6
-     - 228.1
+     - 366.4
+     - 266.8
+     - 211.4
    * - ``axi_bvalid``
      - clock to output
      - ``axi_clk``
-     - 407.9
-     - 296.8
-     - 235.3
+     - 397.8
+     - 289.1
+     - 228.9
    * - ``axi_clk``
      - latest clock arrival
      - 
-     - 310.1
-     - 231.1
-     - 190.1
+     - 297.6
+     - 225.1
+     - 186.2
    * - ``axi_clk``
      - earliest clock arrival
      - 
-     - 251.2
-     - 187.8
-     - 153.0
+     - 231.4
+     - 172.7
+     - 140.4
    * - ``axi_rdata[31:0]``
      - clock to output
      - ``axi_clk``
-     - 392.3 to 482.9
-     - 283.7 to 343.3
-     - 224.7 to 267.1
+     - 399.4 to 466.9
+     - 289.3 to 335.9
+     - 227.3 to 261.7
    * - ``axi_rready``
      - hold
      - ``axi_clk``
-     - 192.8
-     - 146.7
-     - 126.0
+     - 181.5
+     - 138.9
+     - 119.0
    * - ``axi_rready``
      - setup
      - ``axi_clk``
-     - -140.1
-     - -114.0
-     - -98.3
+     - -126.3
+     - -103.7
+     - -90.1
    * - ``axi_rresp[1:0]``
      - clock to output
      - ``axi_clk``
-     - 409.3
-     - 294.8
-     - 231.4
+     - 402.0
+     - 290.2
+     - 227.7
    * - ``axi_rvalid``
      - clock to output
      - ``axi_clk``
-     - 424.9
-     - 306.2
-     - 240.2
+     - 412.1
+     - 297.6
+     - 233.7
    * - ``axi_wdata[31:0]``
      - hold
      - ``axi_clk``
-     - 149.3 to 165.8
-     - 120.0 to 129.9
-     - 104.4 to 111.1
+     - 128.5 to 147.1
+     - 102.7 to 115.8
+     - 89.0 to 100.2
    * - ``axi_wdata[31:0]``
      - setup
      - ``axi_clk``
-     - -116.1 to -99.9
-     - -101.7 to -91.3
-     - -91.0 to -83.9
+     - -97.4 to -78.7
+     - -87.3 to -72.1
+     - -79.3 to -69.2
    * - ``axi_wready``
      - clock to output
      - ``axi_clk``
-     - 496.6
-     - 350.9
-     - 271.0
+     - 478.6
+     - 338.0
+     - 260.4
    * - ``axi_wstrb[3:0]``
      - hold
      - ``axi_clk``
-     - 156.7 to 163.7
-     - 124.7 to 129.0
-     - 108.0 to 111.0
+     - 139.8 to 145.6
+     - 112.0 to 115.8
+     - 96.9 to 100.2
    * - ``axi_wstrb[3:0]``
      - setup
      - ``axi_clk``
-     - -113.5 to -106.8
-     - -100.2 to -95.8
-     - -90.4 to -87.5
+     - -95.2 to -89.8
+     - -86.4 to -83.1
+     - -79.3 to -76.8
    * - ``axi_wvalid``
      - hold
      - ``axi_clk``
-     - 158.4
-     - 125.1
-     - 108.1
+     - 146.6
+     - 116.4
+     - 100.5
    * - ``axi_wvalid``
      - setup
      - ``axi_clk``
-     - -108.0
-     - -96.4
-     - -87.6
+     - -96.5
+     - -87.3
+     - -79.7
    * - ``clk``
      - latest clock arrival
      - 
-     - 289.2
-     - 227.2
-     - 194.2
+     - 282.7
+     - 223.4
+     - 191.7
    * - ``clk``
      - earliest clock arrival
      - 
-     - 225.3
-     - 175.8
-     - 149.1
+     - 221.1
+     - 172.7
+     - 146.6
    * - ``dec_iso_en``
      - hold
      - ``clk``
-     - 189.0
-     - 138.3
-     - 114.0
+     - 163.0
+     - 112.3
+     - 89.2
    * - ``dec_iso_en``
      - setup
      - ``clk``
-     - -145.7
-     - -110.0
-     - -90.1
+     - -118.0
+     - -81.5
+     - -62.5
    * - ``dec_rail_good``
      - hold
      - ``clk``
-     - 186.8
-     - 135.6
-     - 110.4
+     - 182.2
+     - 130.9
+     - 105.2
    * - ``dec_rail_good``
      - setup
      - ``clk``
-     - -140.8
-     - -104.9
-     - -84.2
+     - -134.3
+     - -97.8
+     - -77.2
    * - ``dec_rst_n``
      - hold
      - ``clk``
-     - 127.1
-     - 93.4
-     - 80.5
+     - 128.2
+     - 94.2
+     - 80.9
    * - ``dec_rst_n``
      - setup
      - ``clk``
-     - -84.4
-     - -67.7
-     - -58.8
+     - -84.5
+     - -68.2
+     - -59.2
    * - ``lane_data[127:0]``
      - hold
      - ``clk``
-     - 108.4 to 138.2
-     - 97.9 to 117.2
-     - 93.4 to 106.9
+     - 110.0 to 147.5
+     - 98.1 to 127.0
+     - 92.3 to 117.3
    * - ``lane_data[127:0]``
      - setup
      - ``clk``
-     - -88.4 to -61.6
-     - -88.4 to -68.6
-     - -86.4 to -73.3
+     - -97.3 to -62.1
+     - -97.6 to -68.9
+     - -96.0 to -72.5
    * - ``lane_valid[3:0]``
      - hold
      - ``clk``
-     - 98.6 to 106.0
-     - 90.6 to 95.1
-     - 88.4 to 91.7
+     - 88.9 to 102.6
+     - 83.9 to 94.8
+     - 83.0 to 92.4
    * - ``lane_valid[3:0]``
      - setup
      - ``clk``
-     - -54.7 to -47.4
-     - -66.6 to -61.6
-     - -70.7 to -67.6
+     - -50.6 to -38.5
+     - -64.4 to -54.2
+     - -71.0 to -62.3
    * - ``rst_n``
      - setup
      - ``clk``
-     - -224.0
-     - -178.2
-     - -154.3
+     - -222.1
+     - -177.0
+     - -153.2
    * - ``scan_en``
      - none
      - 
@@ -680,39 +680,39 @@ into ``trig_slice_arcs.csv``.
    * - ``scan_in[7:0]``
      - hold
      - ``axi_clk``
-     - 170.3
-     - 129.9
-     - 111.9
+     - 149.3
+     - 114.2
+     - 98.8
    * - ``scan_in[7:0]``
      - hold
      - ``clk``
-     - -19.9 to 197.8
-     - -12.2 to 160.1
-     - 0.1 to 139.3
+     - -26.0 to 186.5
+     - -18.0 to 148.0
+     - -6.4 to 127.3
    * - ``scan_in[7:0]``
      - setup
      - ``axi_clk``
-     - -118.0
-     - -100.2
-     - -90.1
+     - -97.1
+     - -84.4
+     - -77.0
    * - ``scan_in[7:0]``
      - setup
      - ``clk``
-     - -159.2 to 63.6
-     - -133.0 to 48.3
-     - -119.0 to 30.1
+     - -149.1 to 70.0
+     - -120.5 to 55.9
+     - -105.7 to 38.1
    * - ``scan_out[7:0]``
      - clock to output
      - ``axi_clk``
-     - 446.9
-     - 321.1
-     - 250.7
+     - 351.7
+     - 256.8
+     - 204.5
    * - ``scan_out[7:0]``
      - clock to output
      - ``clk``
-     - 341.4 to 657.0
-     - 259.1 to 500.4
-     - 213.8 to 412.0
+     - 339.7 to 615.5
+     - 256.8 to 462.1
+     - 211.4 to 378.0
    * - ``test_mode``
      - none
      - 
@@ -722,51 +722,51 @@ into ``trig_slice_arcs.csv``.
    * - ``trig_block[6:0]``
      - clock to output
      - ``clk``
-     - 385.0 to 513.7
-     - 286.1 to 372.1
-     - 232.1 to 292.2
+     - 352.3 to 398.9
+     - 264.9 to 294.4
+     - 217.5 to 237.5
    * - ``trig_cause``
      - clock to output
      - ``clk``
-     - 393.8
-     - 292.4
-     - 235.2
+     - 408.9
+     - 302.4
+     - 242.5
    * - ``trig_fec_cause[1:0]``
      - clock to output
      - ``clk``
-     - 403.2 to 412.8
-     - 296.6 to 302.3
-     - 238.8 to 242.4
+     - 397.6 to 404.9
+     - 292.7 to 297.4
+     - 236.0 to 239.3
    * - ``trig_fec_count[4:0]``
      - clock to output
      - ``clk``
-     - 354.9 to 419.7
-     - 266.4 to 306.7
-     - 218.0 to 245.2
+     - 348.5 to 358.0
+     - 260.9 to 267.4
+     - 213.2 to 218.4
    * - ``trig_fec_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 382.5 to 395.7
-     - 284.8 to 293.7
-     - 231.1 to 237.2
+     - 387.2 to 398.7
+     - 287.7 to 295.1
+     - 233.4 to 238.6
    * - ``trig_fec_strobe``
      - clock to output
      - ``clk``
-     - 450.3
-     - 330.6
-     - 263.2
+     - 494.2
+     - 358.8
+     - 283.3
    * - ``trig_stamp[15:0]``
      - clock to output
      - ``clk``
-     - 355.3 to 397.3
-     - 266.6 to 293.9
-     - 217.9 to 237.7
+     - 385.7 to 405.1
+     - 286.9 to 299.6
+     - 232.4 to 241.8
    * - ``trig_strobe``
      - clock to output
      - ``clk``
-     - 496.3
-     - 359.2
-     - 282.6
+     - 486.4
+     - 355.5
+     - 282.7
 
 .. end of the generated table
 

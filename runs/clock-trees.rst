@@ -749,3 +749,27 @@ from one run, so both margins must be read again after any change to either tree
 SS fell from +52.1 to +25.4 ps, on a path inside the trigger from the transcoder's block
 register to a step-match register, which is not a port path. Its clock arrivals were not
 read, so why it fell is not settled.
+
+Run 41, on release 1.2's RTL, took its own placement through the same step, which chose L
+roots and L branches for ``clk`` and SL for ``axi_clk``. Routing left the ``clk`` port skew
+7.6 ps inside its limit, 1.2 ps more than the step predicted, but the 13 port registers under
+``clkbuf_port_branch_20`` reached 271.5 ps, 13.0 ps later than predicted. The fixed offset
+therefore misses single branches by more than the margin that it leaves, and the cause of
+that branch's delay was not read. The top's layout now ends with a port-register swap that
+takes such a branch to its SLVT flavour on the routed database (``runs/closure-flow.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, sign-off and project check
+     - run 41
+     - run 42, after the swap
+   * - ``clk`` port skew against 44.4 ps
+     - 36.8 ps
+     - 36.8 ps
+   * - ``clk`` port registers against 270 ps
+     - 248.6 to 271.5 ps
+     - 248.6 to 265.7 ps
+   * - ``axi_clk`` port registers against 270 ps
+     - 241.3 to 252.0 ps
+     - 241.3 to 252.0 ps

@@ -337,3 +337,102 @@ in the steps above, at commits whose layout inputs equal release 1.1's, and the 
 steps ran with the layout targets marked as made. Setup at SS fell from +52.1 ps on run 38
 to +25.4 ps on run 39 on a path inside the trigger, and hold in ``shift`` at FF fell to
 +1.7 ps, and neither path's clock arrivals were read.
+
+Layout and sign-off of release 1.2, runs 41 and 42
+--------------------------------------------------
+
+Release 1.2 changes one unit of the always-on top, ``trigger``. A block beat that meets a
+changed ``SEQUENCE`` value is judged from step 0, which takes 19 registers and an 18-bit
+compare ahead of the step-match register. The bench run ``reconfigure`` now ends with both
+cases of the fault, five times each. It fails on release 1.1's RTL with 10 errors, one a
+case, and passes on release 1.2's, with ``+seed`` 2 to 9 as well. A copy with ``N_CMP`` = 12
+gave the same two results. The mutant draw did not change and left the same survivors.
+
+The top was built at commit d608581 on a clean clone, at 8 threads, with run 37's partition
+files taken over, since no partition input changed (run 41). The tree step chose L roots and
+L branches for the ``clk`` port registers::
+
+    post_cts: clk port subtrees with L roots and L branches, 6.4 ps inside the port skew and 11.5 ps inside 270 ps
+    post_cts: axi_clk port subtrees with SL roots and SL branches, 42.7 ps inside the port skew and 31.9 ps inside 270 ps
+
+Global routing had no overflow, and the ECO stage found no slew miss and routed the level
+again::
+
+    final_repair: hold_buffers setup 62.1 ps, hold 15.0 ps, slew violations 0
+    eco: before setup 47.3 ps, hold 7.8 ps, slew violations 0
+    eco check: setup 68.8 ps, hold 7.9 ps, slew violations 0, load violations 0
+
+Sign-off of run 41 at commit 57a2fcf failed only ``record``, on setup slack that had grown
+from +25.4 to +68.8 ps, and ``--only slack,record --record`` wrote the new figures. The
+project's clock check failed on the ``clk`` port registers::
+
+    FAIL  trig_slice clk slow: port register insertion 271.5 ps at most, 256.7 ps mean, 248.6 ps least, over 184 port_register pins, limit 270.0 ps, latest lane_data_q[58]$_DFF_P_/CLK
+
+The tree step's estimate had fallen 13.0 ps short for 13 ``lane_data`` registers under one
+branch buffer, while the port skew came out 1.2 ps better than predicted
+(``runs/clock-trees.rst``). The top's layout now ends with a port-register swap (commit
+b533d1f). The nearest clock buffer above each port register later than 267 ps that is not
+yet SLVT takes its SLVT flavour, except the buffers above the earliest port register of each
+clock, so that no wire and no port skew changes. The flow's extraction gave the same arrivals
+as sign-off's. One branch buffer was swapped, and that result is run 42::
+
+    port_swap: clkbuf_port_branch_20 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL for lane_data_q[37]$_DFF_P_/CLK at 270.0 ps
+    port_swap: after clk port registers 248.6 to 265.7 ps, mean of all registers 285.4 ps, port skew 36.8 ps
+
+The sign-off steps of ``make signoff`` ran on run 42 at commit 24d8308, with the partition's
+sign-off of the step before kept, since nothing that it reads had changed. Both sign-offs
+passed, with the new slack figures recorded::
+
+    SIGNOFF PASS rs_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trig_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` passed on both levels, each into a folder of its own, the
+partition at commit 24d8308 and the top on run 42 at 65d8daa.
+
+The layout checks failed once, on the flat decoder drop::
+
+    FAIL  VDD_DEC flat drop from 104 bump points to the partition's cells: 16.943% (118.60 mV at clkbuf_sram_0), 21.179% at 1.25 times the workload's power, limit 3%
+
+The checks and their failing cases had run side by side, and both write to one scratch
+folder, so the check read the drop of its own one-bump case. Run alone on the same files it
+read 1.687%. ``make signoff`` now runs each check's failing cases after the check (commit
+62019b9), and the layout checks and their failing cases then passed on run 42. The netlist
+checks, the hand-off views and their check passed in the steps (622 port slacks within
+6.0 ps at SS and 6.5 ps at FF of flat timing), and each refused its failing cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the top
+     - run 40, release 1.1
+     - run 42, release 1.2
+   * - setup SS, hold FF, sign-off (ps)
+     - +23.7, +6.8
+     - +68.8, +7.9
+   * - hold in ``shift`` at FF, flat (ps)
+     - +1.7
+     - +11.2
+   * - ``clk`` port skew against 44.4 ps
+     - 38.4 ps
+     - 36.8 ps
+   * - ``clk`` and ``axi_clk`` port registers at SS, project check (ps)
+     - 252.5 to 263.2, 260.0 to 264.0
+     - 248.6 to 265.7, 241.3 to 252.0
+   * - ``VDD_AON`` and ``VSS`` top shares
+     - 1.754%, 1.845%
+     - 1.752%, 1.843%
+   * - clock slew, worst slew at SS (ps)
+     - 28.8, 275.2
+     - 35.2, 249.7
+   * - SLVT share, top
+     - 19.8%
+     - 19.7%
+   * - power at the workload
+     - 106.5 mW
+     - 106.6 mW
+
+Setup at SS came back to +68.8 ps, on a path from the deskew BIST engine into a deskew SRAM,
+and the trigger path that had read +23.7 ps on run 40 no longer binds. Why it had fallen on
+run 39 is still not settled. No whole ``make signoff`` of release 1.2 from a clean checkout
+has run to its end. The one started at commit 4f22fab repeated run 37 and run 41's tree
+step bit for bit, and was stopped when the swap stage was added.

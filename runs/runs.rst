@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, scan flops and clock gates in. Runs 1 to 8 stop at placement with
-ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 40 give sign-off's figures on
+ideal clocks and placement parasitics. Runs 9 to 17, 19, 20, 24, 25, 27, 28 and 31 to 42 give sign-off's figures on
 the extracted layout (setup at SS, hold at FF).
 
 .. list-table::
@@ -516,6 +516,28 @@ the extracted layout (setup at SS, hold at FF).
      - 0
      - 3,974
      - closure-flow
+   * - 41
+     - d608581
+     - trig_slice
+     - GDS and the ECO stage on release 1.2's RTL, sign-off at 57a2fcf
+     - 68.8
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 4,001
+     - closure-flow
+   * - 42
+     - b533d1f
+     - trig_slice
+     - port-register swap on run 41, sign-off in ``make signoff`` at 24d8308
+     - 68.8
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 4,001
+     - closure-flow
 
 Run 18 is the ECO stage on run 17, and runs 21 and 22 are the ECO stage on run 19. The
 figures of runs 18 and 21 come from the ECO's own gate, not from sign-off. Run 18 left 46
@@ -592,3 +614,10 @@ equal release 1.1's, and it repeated run 35. Run 38 laid out the top of release 
 release 1.0's tree step and failed sign-off's port skew and ``record``. Run 39 took its
 placement through the tree step of commit 7826592 and failed only the slew limit at FF on
 one net. Run 40 is the top's ECO stage on run 39, installed as the top's final database.
+
+Run 41 laid out the top of release 1.2 with the partition of run 37, whose files were taken
+over unchanged, and failed only ``record`` in sign-off and the project's clock check. Run 42
+is the top's port-register swap on run 41, installed as the top's final database. A whole
+``make signoff`` of commit 4f22fab on a clean clone repeated run 37's routed and ECO
+databases bit for bit and run 41's placement and tree step, and was stopped in the top's
+detailed routing once the swap stage was added. Its partition sign-off had passed.
