@@ -387,7 +387,7 @@ passed, with the new slack figures recorded::
     SIGNOFF PASS trig_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff run --release`` passed on both levels, each into a folder of its own, the
-partition at commit 24d8308 and the top on run 42 at 65d8daa.
+partition and the top on run 42, both started at commit 24d8308.
 
 The layout checks failed once, on the flat decoder drop::
 
