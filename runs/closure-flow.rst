@@ -1,5 +1,5 @@
 Partition with the flow after the freeze, run 31
-===============================================
+================================================
 
 Run 31 built ``rs_decoder`` from a clean clone of commit 2af7c31, at 8 threads, through its
 ECO and views (later commits up to 46fef43 were taken in between steps and leave the
