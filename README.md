@@ -12,11 +12,13 @@ triggers on raw data. The top (`trig_slice`) is the hand-off block.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every project script passes. The figures below come from
-runs 37 (`rs_decoder`) and 42 (`trig_slice`) and from the sign-off steps of `make signoff`,
-started at commit 24d8308, with the layouts built in steps before them
-(`runs/closure-flow.rst`). No whole `make signoff` of release 1.2 from a clean checkout has
-run to its end.
+Both levels give SIGNOFF PASS, and every project script passes. Every figure below comes
+from commit 24d8308, at which the sign-off steps of `make signoff` ran on runs 37
+(`rs_decoder`) and 42 (`trig_slice`). The layouts were built in steps before them, the
+partition at 5248b39 and the top at d608581 and b533d1f, whose layout inputs equal
+24d8308's (`runs/closure-flow.rst`). The layout checks ran again at 62019b9 on the same
+databases, as did the netlist and hand-off checks. No whole `make signoff` of release 1.2
+from a clean checkout has run to its end.
 
 - `rs_decoder`, run 37: SIGNOFF PASS with 29 checks, and again with `--release`. The
   partition is unchanged since release 1.0, and its figures equal run 35's.
@@ -70,8 +72,8 @@ use.
 
 ## Targets
 
-Figures come from runs 37 and 42. Flat timing and the project's layout checks ran in the
-sign-off steps of `make signoff`.
+Figures come from runs 37 and 42 at commit 24d8308. Flat timing and the project's layout
+checks ran in the sign-off steps of `make signoff` and again at 62019b9.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -128,7 +130,7 @@ command).
 
 ## Open items
 
-Listed in `signoff/pending`:
+Listed in `signoff/pending`, its only row:
 
 - `mutant_proofs`. The top's 16 and 104 and the partition's 9 and 95 are proved to change no
   port of their level (`make mutant-proofs`). The proofs of the top's 2, 11, 90 and 108 and
@@ -136,6 +138,13 @@ Listed in `signoff/pending`:
   part only at the model of a deskew SRAM, which cannot carry a different write, and 11 and
   108 change what a deskew FIFO holds after a BIST start during a codeword, which the
   specification leaves open.
+
+Not run to its end:
+
+- A whole `make signoff` of release 1.2 from a clean checkout. One started at commit 4f22fab
+  repeated run 37's routed and ECO databases and run 41's placement and tree step bit for
+  bit, passed the partition's sign-off, and was stopped in the top's detailed routing when
+  the port-register swap was added.
 
 Margins that are thin:
 
@@ -153,8 +162,10 @@ Weaknesses seen and not yet answered:
   cause of that branch's delay was not read.
 - The flat decoder IR check read 16.9% once in the sign-off steps of run 42, since its
   failing cases then ran beside it in the same scratch folder, and 1.687% when run again
-  alone. `make signoff` now orders them (commit 62019b9), and the netlist and hand-off checks
-  were ordered the same way without a failure seen.
+  alone. `make signoff` now orders them (commit 62019b9). In that order at 62019b9 on run
+  42, the layout, netlist and hand-off checks passed, and the layout and hand-off checks'
+  failing cases were refused again. The netlist checks' failing cases were refused only in
+  the side-by-side steps at 24d8308, and their ordered run was stopped unfinished.
 - When a switch to corrected loses its first codeword, the next corrected codeword of any
   number is taken. A stream in which only that codeword is lost while the codewords after it
   leave the decoder whole cannot be driven by BIST or a lane restart, so that case has no
